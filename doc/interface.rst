@@ -152,11 +152,6 @@ payload is held while valid is 1 and ready is 0.
      - 40
      - ``clk``
      - Byte address, 16-byte aligned
-   * - ``axi_arlen``
-     - out
-     - 8
-     - ``clk``
-     - Beats less one, 0 to 3
    * - ``axi_rvalid``
      - in
      - 1
@@ -248,9 +243,10 @@ payload is held while valid is 1 and ready is 0.
      - both
      - Scan chain outputs
 
-The AXI4 read channels have no ID, size or burst signals. Every read uses
-the AXI4 defaults (INCR bursts of the full 16-byte width, one ID), so
-read data returns in request order. No burst crosses a 64-byte boundary.
+The AXI4 read channels have no ID, length, size or burst signals. Every
+read uses the AXI4 defaults, a single 16-byte beat with one ID, so read
+data returns in request order. A response with ``axi_rlast`` at 0 is
+counted in ``AXI_ERRORS`` like an error response.
 In the RTL ``scan_out`` is driven low and ``scan_in`` is unused. Chains are
 stitched in the flow.
 
@@ -389,9 +385,12 @@ Performance
 
 While indices hit and setup is ready, the unit sends one triangle every
 three cycles, which is at most 3,030 cycles per 1,000 triangles. The
-lookup rate is one index per cycle. The index queue holds 32 entries and
-two reads can be outstanding, so one index per cycle holds while L2
-answers within 24 cycles of the read address handshake. Each returned
+lookup rate is one index per cycle. Fetch reads an index range one
+16-byte beat at a time and takes at most four indices from each read,
+so a beat of eight 16-bit indices is read twice, once for each half. A
+read reserves its queue entries when it is issued, and up to eight reads
+can be outstanding. With 32 entries, one index per cycle then holds while
+L2 answers within 24 cycles of the read address handshake. Each returned
 vertex takes two vertex store cycles that assembly cannot use.
 
 When the oldest batch in flight becomes complete while setup is ready

@@ -1,0 +1,204 @@
+Helicon-GRF design review
+=========================
+
+The plan was reviewed against the requirements alone before design work
+started. Every fault below was shown with a concrete case worked through
+the plan, and the plan was then fixed. No requirement was eased. Each fault
+is covered by a testbench run, a Murphi model or a run of the flow. You run
+the testbench with the sign-off command, the Murphi models ``messages`` and
+``lookup`` with ``make model``, and the physical checks come from the flow's
+own reports.
+
+Faults in the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - A core returns 32 beats back to back while batch B commits. With
+       returns taking the vertex store whenever the return register is
+       full, B's first vertex read slips to cycle 32, against a limit of
+       six. Two returned vertices in the cycle after the primitive read
+       already give seven.
+     - High
+     - Assembly has priority at the vertex store and returns take the
+       cycles that it leaves. ``ret_ready`` comes from a register and is
+       lowered a cycle ahead.
+     - ``test=random,seed=1`` and ``test=random,seed=2``, with back-to-back
+       returns during every commit and an assertion of at most six cycles
+       from commit to first vertex
+   * - DR2
+     - A batch retires at its last primitive read and frees slot *s*. A
+       stalled open batch takes *s* at once and is dispatched, and its
+       returns overwrite rows that the last triangle has not yet read.
+     - High
+     - A batch retires after its last vertex read.
+     - ``messages`` (data check), and ``test=random,seed=2`` with
+       ``setup_ready`` low at batch ends while the builder waits for a slot
+   * - DR3
+     - At ``TAG_SLOTS`` of 6 or 7 with ``disp_ready`` held low, the oldest
+       window bank becomes the open bank while its batch still waits for
+       dispatch, and the batch is sent with the next batch's indices.
+     - Medium
+     - A bank becomes the open bank only after its batch's last dispatch
+       beat, and the open bank is not written while the builder stalls.
+     - ``lookup`` with the window at its smallest, and
+       ``test=random,seed=1`` with ``disp_ready`` low for long stretches.
+       The testbench runs at the default ``TAG_SLOTS`` of 8, so only the
+       model covers the smaller windows.
+   * - DR4
+     - Entries are released only when their triangle is written, and a
+       read needs room for a whole burst of 32 indices. Two entries stay
+       held, 30 are free and the next burst is never issued. Even with
+       small bursts, one index per cycle held only up to about 22 cycles
+       of L2 latency.
+     - High
+     - Entries are released at lookup, the builder keeps the current
+       triangle's first two indices, and bursts carry at most 16 indices
+       with their entries reserved at issue. The hang is fixed. The rate
+       is not, see below.
+     - ``test=workload`` (throughput figure with the testbench's L2 at 20
+       cycles), and ``test=draws`` with 16-bit indices over ranges of every
+       alignment
+   * - DR5
+     - A draw ends on a new vertex and the batch closes in the next cycle.
+       A handle encoded then from the open bank and count gives the new
+       bank's slot with entry 0.
+     - Medium
+     - The bank and entry of an insert are registered beside the hit
+       vector.
+     - ``test=directed``, with a draw and a 32-triangle batch whose last
+       index is new
+   * - DR6
+     - ``rst_n`` is pulsed in mid-traffic and the partners are not reset.
+       The L2's held beats are taken as the next draw record, old returns
+       complete a new batch that reuses slot 0, and half-sent dispatch
+       packets and triangles are joined to new ones.
+     - High
+     - ``rst_n`` is the interface reset of every ``clk`` port, so the L2
+       port, the shader cores' interfaces and setup are reset with it. The
+       testbench resets its partner models with it.
+     - ``test=core_reset``, with ``rst_n`` in mid-traffic and an access in
+       the first cycle after it ends
+   * - DR7
+     - A draw of five indices leaves two entries that no triangle
+       releases. They start a triangle across two draws or leak until the
+       queue hangs. A draw of zero indices has no entry to carry its
+       framing.
+     - High
+     - Fetch trims each draw to a multiple of three, skips draws of fewer
+       than three, and counts what it drops.
+     - ``test=draws``, with draws of 0, 1, 2, 4 and 5 indices among normal
+       ones
+   * - DR8
+     - Beats are counted per batch, so a repeated vertex stands in for a
+       missing one and the batch commits with a stale row.
+     - Medium
+     - A returned bit for each row and beat, cleared at slot allocation,
+       accepts only the first beat to an entry below the vertex count of a
+       dispatched batch in flight. Any other beat is dropped and counted.
+     - ``test=protocol``, with a repeated vertex, an entry past the count,
+       a slot not in flight and a beat 1 without beat 0
+   * - DR9
+     - With a synchronous reset, ``ret_ready``, ``axi_rready``,
+       ``disp_valid``, ``setup_valid`` and ``axi_arvalid`` keep their value
+       until the first edge after ``rst_n`` falls, and a transfer completes
+       on the edge that clears the logic behind it.
+     - Medium
+     - The synchronized reset asserts asynchronously and gates those
+       outputs low.
+     - ``test=core_reset`` and ``test=fabric_reset``, each asserting its
+       reset between edges during active handshakes, and the four-state
+       reset simulation
+   * - DR10
+     - A one-triangle batch of hits closes in cycle *c*, and its row is
+       written in *c* + 2 at the earliest. Assembly can read the region's
+       old row first.
+     - Medium
+     - A batch commits only after its last row has left the write buffer.
+     - ``lookup``, and ``test=directed`` with the index queue starved
+       between triangles
+   * - DR11
+     - The open batch reaches 16 new vertices and hits go on. A 4-bit
+       next-free pointer writes entry 0, which is still valid, so one index
+       matches two entries.
+     - Medium
+     - The data write is enabled only while the batch has fewer than 16
+       new vertices and the builder is not stalled.
+     - ``test=directed``, with a batch at 16 new vertices followed by hits
+       and then a miss
+   * - DR12
+     - M6 is the only horizontal signal layer over the macros. It gives
+       1,312 tracks over the 84 um row, or 984 after the kit's 0.25
+       adjustment, against 1,024 wires plus the macro grid's vias.
+     - High
+     - Pairs 2 and 3 send their read east on M6 over the row, pairs 0 and
+       1 down their channels and east along the band. The ``setup_data``
+       pins cover the whole east edge, and the floorplan document gives a
+       track budget per layer and region.
+     - Overflow report of the first global route of the placed floorplan,
+       with its congestion picture
+   * - DR13
+     - The plan used ``SDF*``, ``ICG*`` and ``*xp*`` cells, which the
+       platform's synthesis don't-use list bars.
+     - Medium, partly accepted
+     - The list stays. The clock-gate wrapper instantiates
+       ``ICGx1_ASAP7_75t_R`` and the scan stage swaps flops for
+       ``SDFHx1_ASAP7_75t_R`` on purpose. The scan flop's extra area is
+       accepted because it needs no mux cell. The size table counts only
+       x1 and x2 drive strengths.
+     - Synthesis report of cells and area by type, with the scan swap
+   * - DR14
+     - The die is fixed at the first synthesis and ``TAG_SLOTS`` is then
+       moved, which gives 42% to 53% starting utilization instead of 48%.
+     - Medium
+     - The die is fixed from the synthesis at the chosen ``TAG_SLOTS``.
+     - Utilization check of the placed design
+
+Findings during specification
+-----------------------------
+
+The same review was applied to the change below, which alters the
+architecture of fetch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP1
+     - Fetch issues two reads of 16 indices, each reserving 16 entries
+       at issue. At one index a cycle a read waits for 16 free entries, so
+       the 16 held must cover the round trip and one index per cycle holds
+       only while L2 answers within 13 cycles. At the testbench's 20
+       cycles a stream of hits takes about 3,660 cycles per 1,000
+       triangles, against 3,030.
+     - High
+     - Every read is one 16-byte beat from which fetch takes at most four
+       indices, reserved at issue, with up to eight reads outstanding.
+       One index per cycle holds up to 25 cycles and the specification
+       states 24. The 32-entry queue of the requirements stays.
+     - ``test=workload`` (figure at an L2 latency of 20 cycles)
+
+Findings of the model checker
+-----------------------------
+
++-------+--------------+----------------------+----------------+
+| Model | Failing case | Fix or decision      | Test           |
++=======+==============+======================+================+
+| No rows yet. The Murphi models and their findings are        |
+| described in `Model checking <model_checking.html>`__, and   |
+| each counterexample is entered here with the test that       |
+| replays it.                                                  |
++--------------------------------------------------------------+

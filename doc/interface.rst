@@ -331,6 +331,12 @@ Any other beat is dropped and counted in ``RETURN_ERRORS``. A dropped beat
 has no other effect. A batch waits for the beats that it lacks, with no
 time-out.
 
+A core must never send a beat for a batch once the last beat of that batch
+has been accepted. The handle carries no batch number, so a late beat that
+arrives after the slot has passed to a newer dispatched batch meets every
+rule above and is written as that batch's vertex. The unit cannot detect
+it, and ``RETURN_ERRORS`` does not count it.
+
 ``ret_ready`` comes from a register and can be low in any cycle. The unit
 keeps it high while it has room, and lowers it one cycle before a beat
 would have to wait for the vertex store.
@@ -429,7 +435,8 @@ Offset   Name                 Access  Description
                                       skipping
 0x040    ``RETURN_ERRORS``    RW      Return beats dropped
 0x044    ``AXI_ERRORS``       RW      Read beats with ``axi_rresp`` not
-                                      OKAY. Their data is used as it is
+                                      OKAY or ``axi_rlast`` at 0. Their
+                                      data is used as it is
 =======  ===================  ======  ==================================
 
 ``BUSY`` is set by ``START`` and clears when the list end record has

@@ -1,0 +1,33 @@
+# Helicon-GRF build
+
+SHELL := /bin/bash
+CONFIG := signoff/helicon_grf.toml
+JOBS ?= 8
+
+.PHONY: all ci bench signoff signoff-function model lint
+
+all: place
+
+# Stage targets of the physical flow
+-include flow/flow.mk
+
+# Protocol models, outside CI
+-include model/model.mk
+
+# Reference model cases
+-include tests/cases.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module helicon_grf $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.sv tb/cells/*.sv
+
+# Bench, coverage and mutants through the sign-off command
+signoff-function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# The checks that every landing runs
+ci:
+	bash .ci/run
+
+# Whole sign-off from a clean checkout
+signoff:
+	signoff run $(CONFIG) -j $(JOBS)

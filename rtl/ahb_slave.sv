@@ -1,0 +1,178 @@
+// AHB-Lite slave and bridge hclk half
+
+module ahb_slave (
+  input  logic        hclk,
+  input  logic        fabric_rst_n,
+  input  logic        core_rst_n,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        bridge_request,
+  output logic [11:2] bridge_address,
+  output logic        bridge_write,
+  output logic [31:0] bridge_write_data,
+  input  logic        bridge_acknowledge,
+  input  logic [31:0] bridge_read_data
+);
+
+  // Time after the core reset copy rises before registers are served.
+  // The clk half must have seen the request low by then, or it would wait
+  // for a low that never comes.
+  localparam logic [2:0] CORE_SETTLE = 3'd4;
+
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+  localparam logic [2:0] HSIZE_WORD = 3'b010;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCESS,
+    WAIT,
+    REQUEST,
+    ERROR
+  } state_t;
+
+  state_t state;
+
+  logic hreadyout_q;
+  logic hresp_q;
+
+  // Synchronize the acknowledge
+  logic acknowledge_sync;
+
+  bit_sync u_acknowledge_sync (
+    .clk(hclk),
+    .rst_n(fabric_rst_n),
+    .d(bridge_acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  // Trust the acknowledge only once the synchronizer holds a real sample
+  logic [1:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 2'd3;
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  // Track the core reset as seen on hclk. A fabric reset alone leaves the
+  // core ready, so the first access after it is served.
+  logic [2:0] core_count;
+  logic       core_ready;
+
+  assign core_ready = core_rst_n & (core_count == CORE_SETTLE);
+
+  always_ff @(posedge hclk) begin
+    if (!core_rst_n) begin
+      core_count <= 3'd0;
+    end else if (!fabric_rst_n) begin
+      core_count <= CORE_SETTLE;
+    end else if (core_count != CORE_SETTLE) begin
+      core_count <= core_count + 3'd1;
+    end
+  end
+
+  // Decode the address phase
+  logic transfer;
+  logic transfer_bad;
+  logic bridge_idle;
+
+  assign transfer = ahb_hsel & ahb_hready & ((ahb_htrans == HTRANS_NONSEQ) | (ahb_htrans == HTRANS_SEQ));
+  assign transfer_bad = (ahb_hsize != HSIZE_WORD) | (ahb_haddr[1:0] != 2'b00) | !core_ready;
+  assign bridge_idle = settled & !acknowledge_sync & !bridge_request;
+
+  // Run the transfer and the request handshake
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      state <= IDLE;
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+      ahb_hrdata <= 32'd0;
+      bridge_request <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          hreadyout_q <= 1'b1;
+          hresp_q <= 1'b0;
+          if (transfer && transfer_bad) begin
+            state <= ERROR;
+            hreadyout_q <= 1'b0;
+            hresp_q <= 1'b1;
+          end else if (transfer) begin
+            state <= ACCESS;
+            hreadyout_q <= 1'b0;
+          end
+        end
+
+        ACCESS, WAIT: begin
+          if (!core_ready) begin
+            state <= ERROR;
+            hresp_q <= 1'b1;
+          end else if (bridge_idle) begin
+            state <= REQUEST;
+            bridge_request <= 1'b1;
+          end else begin
+            state <= WAIT;
+          end
+        end
+
+        REQUEST: begin
+          if (!core_ready) begin
+            state <= ERROR;
+            hresp_q <= 1'b1;
+            bridge_request <= 1'b0;
+          end else if (acknowledge_sync) begin
+            state <= IDLE;
+            hreadyout_q <= 1'b1;
+            ahb_hrdata <= bridge_read_data;
+            bridge_request <= 1'b0;
+          end
+        end
+
+        ERROR: begin
+          state <= IDLE;
+          hreadyout_q <= 1'b1;
+        end
+
+        default: begin
+          state <= IDLE;
+          hreadyout_q <= 1'b1;
+          hresp_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Keep the request payload out of reset. A request that the clk half has
+  // already sampled must still see its own address and data after hresetn.
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && transfer) begin
+      bridge_address <= ahb_haddr[11:2];
+      bridge_write <= ahb_hwrite;
+    end
+
+    if (state == ACCESS) begin
+      bridge_write_data <= ahb_hwdata;
+    end
+  end
+
+  // Drive OKAY and ready while the fabric reset is asserted
+  assign ahb_hreadyout = hreadyout_q | !fabric_rst_n;
+  assign ahb_hresp = hresp_q & fabric_rst_n;
+
+endmodule

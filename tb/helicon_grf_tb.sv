@@ -1,0 +1,896 @@
+// Helicon-GRF testbench
+
+module helicon_grf_tb;
+  import helicon_grf_tb_pkg::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h4752_0008;
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real DRIVE_DELAY_NS = 0.2;
+  localparam real INPUT_DELAY_NS = 0.1;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_LIST_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_LIST_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_COUNTERS = 12'h020;
+  localparam int COUNTERS = 10;
+  localparam int HITS = 1;
+  localparam int BATCHES = 3;
+  localparam int DISPATCHED = 4;
+  localparam int RETURN_ERRORS = 8;
+
+  // AHB transfer types and sizes
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'b010;
+
+  string counter_names [COUNTERS] = '{"INDICES", "HITS", "MISSES", "BATCHES", "DISPATCHED",
+                                      "TRIANGLES", "SKIPPED_DRAWS", "TRIMMED_INDICES",
+                                      "RETURN_ERRORS", "AXI_ERRORS"};
+
+  real period_ns;
+  string test;
+  int seed;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  // Design ports
+  logic          ret_valid;
+  logic          ret_ready;
+  logic [511:0]  ret_data;
+  logic [7:0]    ret_handle;
+  logic          ret_beat;
+  logic          disp_valid;
+  logic          disp_ready;
+  logic [127:0]  disp_data;
+  logic [1:0]    disp_core;
+  logic          disp_last;
+  logic          setup_valid;
+  logic          setup_ready;
+  logic [1023:0] setup_data;
+  logic [1:0]    setup_vertex;
+  logic          setup_draw_end;
+  logic          setup_tile_end;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [39:0]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [127:0]  axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rlast;
+  logic          ahb_hsel = 1'b0;
+  logic [11:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = IDLE;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize = WORD;
+  logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic [39:0]   scan_out;
+
+  // Partner outputs, which reach the design INPUT_DELAY_NS after the edge
+  logic          ret_valid_partner;
+  logic [511:0]  ret_data_partner;
+  logic [7:0]    ret_handle_partner;
+  logic          ret_beat_partner;
+  logic          disp_ready_partner;
+  logic          setup_ready_partner;
+  logic          axi_arready_partner;
+  logic          axi_rvalid_partner;
+  logic [127:0]  axi_rdata_partner;
+  logic [1:0]    axi_rresp_partner;
+  logic          axi_rlast_partner;
+
+  logic          complete_pulse;
+  int            complete_first;
+  int            setup_accepted;
+
+  // Bench state
+  int errors = 0;
+  longint cycle = 0;
+  int batch_base = 0;
+  int slot_base = 0;
+  logic [31:0] expected_counters [COUNTERS];
+  logic [31:0] case_counters [0:COUNTERS-1];
+  logic [31:0] info [0:15];
+  string walk_name;
+  int walk_beats;
+  int walk_packets;
+  longint walk_start;
+  bit ahb_waiting = 0;
+  bit ahb_busy = 0;
+  bit ahb_waiting_at_reset = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0t tb: %s", $time, message);
+  endtask
+
+  // Clocks
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high) clk = 1'b1;
+      #(period_ns - high) clk = 1'b0;
+    end
+  end
+
+  // Start hclk at a phase that no clk edge shares
+  initial begin
+    #(0.37);
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = !hclk;
+  end
+
+  always @(posedge clk) cycle++;
+
+  // Track dispatched batches whose triangles have not all reached setup
+  int packets_done = 0;
+  int most_in_flight = 0;
+
+  always @(posedge clk) begin
+    while (packets_done < u_cluster.packets_received
+           && (packets_done + 1 < walk_packets ? setup_accepted >= 3 * int'(u_cluster.field(packets_done + 1, 4))
+                                               : setup_accepted >= walk_beats))
+      packets_done++;
+    if (u_cluster.packets_received - packets_done > most_in_flight)
+      most_in_flight = u_cluster.packets_received - packets_done;
+  end
+
+  // Design
+
+  helicon_grf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_data       (ret_data),
+    .ret_handle     (ret_handle),
+    .ret_beat       (ret_beat),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready),
+    .disp_data      (disp_data),
+    .disp_core      (disp_core),
+    .disp_last      (disp_last),
+    .setup_valid    (setup_valid),
+    .setup_ready    (setup_ready),
+    .setup_data     (setup_data),
+    .setup_vertex   (setup_vertex),
+    .setup_draw_end (setup_draw_end),
+    .setup_tile_end (setup_tile_end),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hreadyout),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (1'b0),
+    .scan_in        (40'h0),
+    .scan_out       (scan_out)
+  );
+
+  // Partners
+
+  // Delay the partner outputs so that no design flop, on clk or on a clock gated from
+  // it, can sample them in the same time step as the edge that launched them.
+  assign #(INPUT_DELAY_NS) ret_valid = ret_valid_partner;
+  assign #(INPUT_DELAY_NS) ret_data = ret_data_partner;
+  assign #(INPUT_DELAY_NS) ret_handle = ret_handle_partner;
+  assign #(INPUT_DELAY_NS) ret_beat = ret_beat_partner;
+  assign #(INPUT_DELAY_NS) disp_ready = disp_ready_partner;
+  assign #(INPUT_DELAY_NS) setup_ready = setup_ready_partner;
+  assign #(INPUT_DELAY_NS) axi_arready = axi_arready_partner;
+  assign #(INPUT_DELAY_NS) axi_rvalid = axi_rvalid_partner;
+  assign #(INPUT_DELAY_NS) axi_rdata = axi_rdata_partner;
+  assign #(INPUT_DELAY_NS) axi_rresp = axi_rresp_partner;
+  assign #(INPUT_DELAY_NS) axi_rlast = axi_rlast_partner;
+
+  l2_slave u_l2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready_partner),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid_partner),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata_partner),
+    .rresp   (axi_rresp_partner),
+    .rlast   (axi_rlast_partner)
+  );
+
+  shader_cluster u_cluster (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready_partner),
+    .disp_data      (disp_data),
+    .disp_core      (disp_core),
+    .disp_last      (disp_last),
+    .ret_valid      (ret_valid_partner),
+    .ret_ready      (ret_ready),
+    .ret_data       (ret_data_partner),
+    .ret_handle     (ret_handle_partner),
+    .ret_beat       (ret_beat_partner),
+    .setup_accepted (setup_accepted),
+    .complete_pulse (complete_pulse),
+    .complete_first (complete_first)
+  );
+
+  setup_sink u_sink (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .setup_valid    (setup_valid),
+    .setup_ready    (setup_ready_partner),
+    .setup_data     (setup_data),
+    .setup_vertex   (setup_vertex),
+    .setup_draw_end (setup_draw_end),
+    .setup_tile_end (setup_tile_end),
+    .complete_pulse (complete_pulse),
+    .complete_first (complete_first),
+    .accepted       (setup_accepted)
+  );
+
+  handshake_monitor #(.WIDTH(40), .NAME("axi ar")) u_ar_monitor (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .valid   (axi_arvalid),
+    .ready   (axi_arready),
+    .payload (axi_araddr)
+  );
+
+  handshake_monitor #(.WIDTH(131), .NAME("dispatch")) u_disp_monitor (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .valid   (disp_valid),
+    .ready   (disp_ready),
+    .payload ({disp_last, disp_core, disp_data})
+  );
+
+  handshake_monitor #(.WIDTH(1028), .NAME("setup")) u_setup_monitor (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .valid   (setup_valid),
+    .ready   (setup_ready),
+    .payload ({setup_tile_end, setup_draw_end, setup_vertex, setup_data})
+  );
+
+  // Reset checks
+
+  int core_release_edges = 4;
+
+  task automatic check_outputs_low(input string when);
+    if (disp_valid || ret_ready || setup_valid || axi_arvalid || axi_rready)
+      fail($sformatf("%s: disp_valid %b ret_ready %b setup_valid %b axi_arvalid %b axi_rready %b", when,
+                     disp_valid, ret_ready, setup_valid, axi_arvalid, axi_rready));
+  endtask
+
+  // Check the handshake outputs fall before the next edge (DR9)
+  always @(negedge rst_n) begin
+    core_release_edges = 0;
+    #(0.05);
+    check_outputs_low("just after rst_n fell");
+  end
+
+  // Check they stay low until the second edge after rst_n rises
+  always @(posedge clk) begin
+    if (!rst_n || core_release_edges < 2) check_outputs_low("core in reset");
+    if (!rst_n) core_release_edges = 0;
+    else if (core_release_edges < 4) core_release_edges++;
+  end
+
+  always @(negedge hresetn) begin
+    #(0.05);
+    if (!ahb_hreadyout || ahb_hresp) fail("AHB slave not ready and OKAY just after hresetn fell");
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn && (!ahb_hreadyout || ahb_hresp)) fail("AHB slave not ready and OKAY in reset");
+  end
+
+  // AHB-Lite master
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            output bit aborted);
+    bit error_first;
+    int wait_states;
+    rdata = '0;
+    error = 0;
+    aborted = 0;
+    error_first = 0;
+    wait_states = 0;
+
+    // Drive the address phase just after the edge. Verilator can apply a nonblocking
+    // write from a task before the slave samples that same edge.
+    wait (!ahb_busy);
+    ahb_busy = 1;
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn) begin
+        aborted = 1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        ahb_busy = 0;
+        return;
+      end
+    end while (!ahb_hreadyout);
+
+    // Data phase
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = wdata;
+    ahb_waiting = 1;
+    forever begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn) begin
+        aborted = 1;
+        ahb_waiting = 0;
+        ahb_busy = 0;
+        return;
+      end
+      if (ahb_hreadyout) break;
+      error_first = ahb_hresp;
+      wait_states++;
+      if (wait_states > 2000) begin
+        fail($sformatf("AHB access to %h never completes", address));
+        ahb_waiting = 0;
+        ahb_busy = 0;
+        return;
+      end
+    end
+    ahb_waiting = 0;
+    ahb_busy = 0;
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !error_first) fail($sformatf("AHB ERROR at %h without its first cycle", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_access(1'b1, address, data, WORD, unused, error, aborted);
+    if (error || aborted) fail($sformatf("AHB write of %h to %h: error %b aborted %b", data, address, error, aborted));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, '0, WORD, data, error, aborted);
+    if (error || aborted) fail($sformatf("AHB read of %h: error %b aborted %b", address, error, aborted));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== value) fail($sformatf("%s reads %h, expected %h", what, data, value));
+  endtask
+
+  // Walks
+
+  task automatic load_case(input string name, input bit clear_memory);
+    for (int word = 0; word < 16; word++) info[word] = '0;
+    $readmemh(case_file(name, "info.hex"), info);
+    $readmemh(case_file(name, "counters.hex"), case_counters);
+    if (clear_memory) u_l2.load(name, info[2][19:0]);
+    else $readmemh(case_file(name, "memory.hex"), u_l2.memory);
+  endtask
+
+  task automatic arm_walk(input string name);
+    load_case(name, 0);
+    walk_name = name;
+    walk_packets = int'(info[3]);
+    walk_beats = int'(info[4]);
+    u_cluster.load(name, batch_base, slot_base, walk_packets);
+    u_sink.load(name, walk_beats);
+    for (int kind = 0; kind < 4; kind++) u_cluster.fault_budget[kind] = int'(info[5 + kind]);
+    u_l2.error_budget = int'(info[9]);
+    packets_done = 0;
+    most_in_flight = 0;
+  endtask
+
+  task automatic start_walk(input string name);
+    load_case(name, 1);
+    arm_walk(name);
+    ahb_write(REG_LIST_BASE_LO, info[0]);
+    ahb_write(REG_LIST_BASE_HI, info[1]);
+    ahb_write(REG_CTRL, 32'h1);
+    walk_start = cycle;
+    $display("walk %s: started, %0d triangles and %0d packets expected", name, walk_beats / 3, walk_packets);
+  endtask
+
+  task automatic finish_walk(input int timeout_cycles);
+    logic [31:0] status;
+    longint limit;
+    limit = cycle + longint'(timeout_cycles);
+    do begin
+      repeat (40) @(posedge hclk);
+      ahb_read(REG_STATUS, status);
+      if (cycle > limit) begin
+        fail($sformatf("walk %s: not done after %0d cycles, STATUS %h, %0d of %0d beats, %0d of %0d packets",
+                       walk_name, timeout_cycles, status, setup_accepted, walk_beats,
+                       u_cluster.packets_received, walk_packets));
+        return;
+      end
+    end while (status[1:0] != 2'b10);
+
+    if (setup_accepted != walk_beats)
+      fail($sformatf("walk %s: DONE with %0d of %0d setup beats", walk_name, setup_accepted, walk_beats));
+    if (u_cluster.packets_received != walk_packets)
+      fail($sformatf("walk %s: DONE with %0d of %0d packets", walk_name, u_cluster.packets_received, walk_packets));
+    if (u_cluster.busy()) fail($sformatf("walk %s: DONE while the cores hold batches", walk_name));
+    for (int kind = 0; kind < 4; kind++)
+      if (u_cluster.fault_budget[kind] != 0) fail($sformatf("walk %s: return fault %0d not sent", walk_name, kind));
+    if (u_l2.error_budget != 0) fail($sformatf("walk %s: AXI error beats not sent", walk_name));
+
+    for (int number = 0; number < COUNTERS; number++) expected_counters[number] += case_counters[number];
+    batch_base += int'(case_counters[BATCHES]);
+    slot_base += int'(case_counters[DISPATCHED]);
+    $display("walk %s: done, %0d triangles and %0d packets in %0d cycles, at most %0d dispatched batches in flight",
+             walk_name, walk_beats / 3, walk_packets, cycle - walk_start, most_in_flight);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int number = 0; number < COUNTERS; number++) begin
+      ahb_read(REG_COUNTERS + 12'(4 * number), value);
+      if (value !== expected_counters[number])
+        fail($sformatf("%s reads %0d, expected %0d", counter_names[number], value, expected_counters[number]));
+    end
+    $display("counters checked: %0d triangles, %0d hits, %0d misses, %0d batches", expected_counters[5],
+             expected_counters[1], expected_counters[2], expected_counters[3]);
+  endtask
+
+  task automatic wait_beats(input int beats);
+    longint limit;
+    limit = cycle + 100000;
+    while (setup_accepted <= beats && cycle < limit) @(posedge clk);
+    if (setup_accepted <= beats) fail($sformatf("walk %s: stuck at %0d setup beats", walk_name, setup_accepted));
+  endtask
+
+  task automatic walk(input string name, input int timeout_cycles);
+    start_walk(name);
+    finish_walk(timeout_cycles);
+    check_counters();
+  endtask
+
+  task automatic forget_walks();
+    batch_base = 0;
+    slot_base = 0;
+    for (int number = 0; number < COUNTERS; number++) expected_counters[number] = '0;
+  endtask
+
+  // Back-pressure settings
+
+  task automatic ports_open();
+    u_l2.latency = 20;
+    u_l2.gap_percent = 0;
+    u_l2.arready_percent = 100;
+    u_cluster.ready_percent = 100;
+    u_cluster.ready_stretch = 0;
+    u_cluster.gap_percent = 0;
+    u_cluster.burst_mode = 0;
+    u_sink.ready_percent = 100;
+    u_sink.ready_stretch = 0;
+    u_sink.hold_batch_end = 0;
+  endtask
+
+  task automatic ports_random(input int percent);
+    ports_open();
+    u_l2.gap_percent = 100 - percent;
+    u_l2.arready_percent = percent;
+    u_cluster.ready_percent = percent;
+    u_cluster.gap_percent = 100 - percent;
+    u_sink.ready_percent = percent;
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    #(0.2);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(20.0);
+    @(posedge hclk);
+    #(0.9) hresetn = 1'b1;
+    @(posedge clk);
+    #(0.3) rst_n = 1'b1;
+    repeat (12) @(posedge hclk);
+    forget_walks();
+  endtask
+
+  // Assert rst_n between edges while a handshake is active
+  task automatic core_reset(input real phase);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    do @(posedge clk); while (!(disp_valid || setup_valid || axi_arvalid || axi_rvalid || ret_valid));
+    #(phase * period_ns);
+    ahb_waiting_at_reset = ahb_waiting;
+    $display("core reset at %0t: disp_valid %b setup_valid %b axi_arvalid %b axi_rvalid %b ret_valid %b, AHB waiting %b",
+             $time, disp_valid, setup_valid, axi_arvalid, axi_rvalid, ret_valid, ahb_waiting_at_reset);
+    rst_n = 1'b0;
+    #(0.1);
+    forget_walks();
+
+    // Access a register while the core is in reset
+    ahb_access(1'b0, REG_ID, '0, WORD, data, error, aborted);
+    if (!error) fail("AHB read while the core is in reset ends OKAY");
+    repeat (10) @(posedge clk);
+
+    // Offer a return beat in the first cycle after release
+    u_cluster.first_cycle_beat = 1;
+    expected_counters[RETURN_ERRORS] = 1;
+    @(posedge clk);
+    #(0.45 * period_ns) rst_n = 1'b1;
+  endtask
+
+  // Access a register in the first hclk cycle after rst_n rises
+  task automatic first_access_after_core_reset();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    ahb_access(1'b1, 12'h03C, 32'h0000_1234, WORD, data, error, aborted);
+    $display("AHB write in the first hclk cycle after rst_n: %s", error ? "ERROR" : "OKAY");
+    repeat (9) @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, "ID after core reset");
+    // A refused write leaves the counter at its reset value of zero
+    ahb_expect(12'h03C, error ? 32'h0 : 32'h0000_1234, "TRIMMED_INDICES written at reset release");
+    ahb_write(12'h03C, 32'h0);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint first;
+    longint last;
+    int per_kilotriangle;
+
+    // Stream hits with setup always ready and L2 at 20 cycles (DR4)
+    ports_open();
+    start_walk("hits");
+    finish_walk(40000);
+    first = u_sink.accept_cycle[3 * 1000 + 2];
+    last = u_sink.accept_cycle[3 * 4000 + 2];
+    per_kilotriangle = int'((last - first) * 1000 / 3000);
+    $display("FIGURE hit_cycles_per_kilotriangle %0d", per_kilotriangle);
+    if (per_kilotriangle > 3030) fail($sformatf("%0d cycles per 1,000 triangles of hits, above 3,030", per_kilotriangle));
+    check_counters();
+
+    // Walk a realistic mix for power activity
+    ports_random(90);
+    walk("mix", 60000);
+  endtask
+
+  task automatic test_random();
+    ports_random(60);
+    u_l2.latency = 20 + seed * 7;
+    walk(seed % 2 == 1 ? "random1" : "random2", 60000);
+  endtask
+
+  task automatic test_core_reset();
+    // Interrupt a walk in mid-traffic (DR6, DR9)
+    ports_random(80);
+    start_walk("reset_a");
+    wait_beats(walk_beats / 3);
+    fork
+      begin
+        logic [31:0] data;
+        bit error;
+        bit aborted;
+        ahb_access(1'b0, 12'h024, '0, WORD, data, error, aborted);
+        if (ahb_waiting_at_reset && !error) fail("AHB access waiting when rst_n fell ends OKAY");
+        $display("AHB read across rst_n: %s", error ? "ERROR" : "OKAY");
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        core_reset(0.4);
+      end
+    join
+    first_access_after_core_reset();
+    walk("reset_b", 30000);
+
+    // Interrupt again at another phase, then walk to the end
+    start_walk("reset_b");
+    wait_beats(walk_beats / 4);
+    core_reset(0.15);
+    first_access_after_core_reset();
+    walk("reset_b", 30000);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int progress;
+
+    ports_random(80);
+    start_walk("fabric");
+
+    // Reset the fabric in the middle of a read (DR9)
+    wait_beats(walk_beats / 5);
+    fork
+      begin
+        ahb_access(1'b0, 12'h024, '0, WORD, data, error, aborted);
+        if (!aborted) fail("AHB read not interrupted by hresetn");
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #(0.9) hresetn = 1'b0;
+      end
+    join
+    progress = setup_accepted + u_cluster.packets_received + u_l2.reads;
+    #(40.0);
+    @(posedge hclk);
+    #(1.1) hresetn = 1'b1;
+    if (setup_accepted + u_cluster.packets_received + u_l2.reads == progress)
+      fail("the core stopped during the fabric reset");
+    $display("fabric reset during a read released at %0t", $time);
+
+    // Read ID in the first cycle after the synchronized release
+    @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, "ID in the first cycle after hresetn");
+
+    // Reset the fabric in the middle of a write
+    wait_beats(walk_beats / 2);
+    fork
+      begin
+        ahb_access(1'b1, REG_LIST_BASE_HI, 32'h0000_0077, WORD, data, error, aborted);
+        if (!aborted) fail("AHB write not interrupted by hresetn");
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        #(1.6) hresetn = 1'b0;
+      end
+    join
+    #(25.0);
+    @(posedge hclk);
+    #(0.2) hresetn = 1'b1;
+    @(posedge hclk);
+    ahb_read(REG_LIST_BASE_HI, data);
+    if (data != info[1] && data != 32'h77) fail($sformatf("LIST_BASE_HI reads %h after an interrupted write", data));
+    $display("fabric reset during a write: LIST_BASE_HI reads %h", data);
+
+    // Reset the fabric while the bus is idle
+    #(13.3) hresetn = 1'b0;
+    #(30.0) hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+
+    finish_walk(40000);
+    check_counters();
+  endtask
+
+  task automatic test_boundaries();
+    // Walk every index alignment and short draws (DR4, DR7)
+    ports_random(85);
+    walk("boundaries", 30000);
+    walk("empty", 5000);
+    u_l2.latency = 3;
+    walk("boundaries", 30000);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    // Inject return faults and AXI error responses (DR8)
+    ports_random(85);
+    walk("errors", 20000);
+
+    // Send AHB transfers of the wrong size or alignment
+    ahb_write(REG_LIST_BASE_LO, 32'h0000_1230);
+    ahb_access(1'b1, REG_LIST_BASE_LO, 32'hFFFF_FFF0, 3'b000, data, error, aborted);
+    if (!error) fail("byte write not answered with ERROR");
+    ahb_access(1'b1, REG_LIST_BASE_LO, 32'hFFFF_FFF0, 3'b001, data, error, aborted);
+    if (!error) fail("halfword write not answered with ERROR");
+    ahb_access(1'b1, REG_LIST_BASE_LO, 32'hFFFF_FFF0, 3'b011, data, error, aborted);
+    if (!error) fail("doubleword write not answered with ERROR");
+    ahb_access(1'b1, REG_LIST_BASE_LO | 12'h2, 32'hFFFF_FFF0, WORD, data, error, aborted);
+    if (!error) fail("unaligned write not answered with ERROR");
+    ahb_access(1'b0, REG_ID | 12'h1, '0, WORD, data, error, aborted);
+    if (!error) fail("unaligned read not answered with ERROR");
+    ahb_access(1'b0, REG_ID, '0, 3'b000, data, error, aborted);
+    if (!error) fail("byte read not answered with ERROR");
+    ahb_expect(REG_LIST_BASE_LO, 32'h0000_1230, "LIST_BASE_LO after refused writes");
+    check_counters();
+  endtask
+
+  task automatic test_directed();
+    int checks;
+
+    // Walk the directed lookups (DR5, DR11) and window eviction
+    ports_random(80);
+    walk("directed", 30000);
+
+    // Return back to back during every commit with setup always ready (DR1)
+    ports_open();
+    u_cluster.burst_mode = 1;
+    checks = u_sink.latency_checks;
+    start_walk("misses");
+    finish_walk(60000);
+    checks = u_sink.latency_checks - checks;
+    $display("batch latency: %0d checks, worst %0d cycles", checks, u_sink.latency_worst);
+    if (checks < walk_packets / 2) fail("too few batches met the latency check conditions");
+    check_counters();
+
+    // Starve the index queue between triangles (DR10)
+    ports_open();
+    u_l2.latency = 120;
+    u_l2.gap_percent = 30;
+    walk("starve", 60000);
+  endtask
+
+  task automatic test_stalls();
+    // Hold disp_ready low for long stretches (DR3)
+    ports_random(90);
+    u_cluster.ready_stretch = 1;
+    walk("misses", 200000);
+
+    // Hold setup_ready low at batch ends while the builder waits for a slot (DR2)
+    ports_random(95);
+    u_sink.ready_stretch = 1;
+    u_sink.hold_batch_end = 1;
+    walk("misses", 200000);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] hits_written;
+    logic [31:0] hits_after;
+    int reads_before;
+
+    // Check identity and reset values
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    ahb_expect(REG_CTRL, 32'h0, "CTRL");
+    foreach (counter_names[number]) ahb_expect(REG_COUNTERS + 12'(4 * number), 32'h0, counter_names[number]);
+
+    // Check that unmapped words read zero and ignore writes
+    ahb_write(12'h00C, 32'hFFFF_FFFF);
+    ahb_expect(12'h00C, 32'h0, "unmapped 0x00C");
+    ahb_write(12'h048, 32'hFFFF_FFFF);
+    ahb_expect(12'h048, 32'h0, "unmapped 0x048");
+    ahb_expect(12'h018, 32'h0, "unmapped 0x018");
+    ahb_expect(12'hFFC, 32'h0, "unmapped 0xFFC");
+
+    // Check register widths
+    ahb_write(REG_LIST_BASE_LO, 32'hFFFF_FFFF);
+    ahb_expect(REG_LIST_BASE_LO, 32'hFFFF_FFF0, "LIST_BASE_LO");
+    ahb_write(REG_LIST_BASE_HI, 32'hFFFF_FFFF);
+    ahb_expect(REG_LIST_BASE_HI, 32'h0000_00FF, "LIST_BASE_HI");
+    foreach (counter_names[number]) ahb_write(REG_COUNTERS + 12'(4 * number), 32'hA500_0000 + 32'(number));
+    foreach (counter_names[number])
+      ahb_expect(REG_COUNTERS + 12'(4 * number), 32'hA500_0000 + 32'(number), counter_names[number]);
+    foreach (counter_names[number]) ahb_write(REG_COUNTERS + 12'(4 * number), 32'h0);
+
+    // Check that IDLE and BUSY transfers get a zero-wait OKAY
+    for (int number = 0; number < 4; number++) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = number % 2 == 0 ? IDLE : BUSY;
+      @(posedge hclk);
+      if (!ahb_hreadyout || ahb_hresp) fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+      #(DRIVE_DELAY_NS);
+      ahb_hsel = 1'b0;
+      ahb_htrans = IDLE;
+    end
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+
+    // Write START, LIST_BASE and a counter during a walk
+    ports_random(90);
+    start_walk("small_a");
+    ahb_read(REG_STATUS, data);
+    if (data[1:0] != 2'b01) fail($sformatf("STATUS %h just after START", data));
+    ahb_write(REG_CTRL, 32'h1);
+    load_case("small_b", 0);
+    ahb_write(REG_LIST_BASE_LO, info[0]);
+    ahb_write(REG_LIST_BASE_HI, info[1]);
+    load_case("small_a", 0);
+    wait_beats(walk_beats / 2);
+    hits_written = 32'h4000_0000;
+    ahb_write(12'h024, hits_written);
+    ahb_read(REG_STATUS, data);
+    if (data[1:0] != 2'b01) fail($sformatf("STATUS %h during the walk", data));
+    finish_walk(40000);
+
+    // Check that the counter counts on from the written value
+    ahb_read(12'h024, hits_after);
+    if (hits_after <= hits_written || hits_after > hits_written + expected_counters[HITS])
+      fail($sformatf("HITS reads %h after %h was written during the walk", hits_after, hits_written));
+    expected_counters[HITS] = hits_after;
+    check_counters();
+
+    // Check that START while busy was ignored
+    reads_before = u_l2.reads;
+    repeat (300) @(posedge clk);
+    if (u_l2.reads != reads_before) fail("the unit read L2 after DONE");
+    ahb_expect(REG_STATUS, 32'h2, "STATUS after the walk");
+
+    // Start the next walk from the LIST_BASE written during the last one
+    arm_walk("small_b");
+    ahb_write(REG_CTRL, 32'h1);
+    walk_start = cycle;
+    ahb_read(REG_STATUS, data);
+    if (data[1] != 1'b0) fail("START does not clear DONE");
+    finish_walk(40000);
+    check_counters();
+  endtask
+
+  // Sequence
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test, seed);
+
+    power_on();
+    if (test == "workload") test_workload();
+    else if (test == "random") test_random();
+    else if (test == "core_reset") test_core_reset();
+    else if (test == "fabric_reset") test_fabric_reset();
+    else if (test == "boundaries") test_boundaries();
+    else if (test == "errors") test_errors();
+    else if (test == "directed") test_directed();
+    else if (test == "stalls") test_stalls();
+    else if (test == "registers") test_registers();
+    else fail($sformatf("unknown test %s", test));
+    repeat (20) @(posedge clk);
+    finish();
+  end
+
+  // Watchdog
+  initial begin
+    #(1_000_000.0);
+    fail("watchdog: the run did not end within 1 ms");
+    finish();
+  end
+
+  task automatic finish();
+    int total;
+    total = errors + u_l2.errors + u_cluster.errors + u_sink.errors + u_ar_monitor.errors
+            + u_disp_monitor.errors + u_setup_monitor.errors;
+    $display("%0d errors, %0d setup beats, %0d dispatch beats, %0d AXI reads", total, u_setup_monitor.transfers,
+             u_disp_monitor.transfers, u_l2.reads);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule

@@ -31,17 +31,19 @@ Faults in the plan
      - Assembly has priority at the vertex store and returns take the
        cycles that it leaves. ``ret_ready`` comes from a register and is
        lowered a cycle ahead.
-     - ``test=random,seed=1`` and ``test=random,seed=2``, with back-to-back
-       returns during every commit and an assertion of at most six cycles
-       from commit to first vertex
+     - ``test=directed``, with back-to-back returns during every commit
+       and a check of the interface's bound of 10 cycles from the last
+       return beat to the first vertex (worst seen 6). The RTL asserts at
+       most six cycles from the first primitive read to the first vertex
    * - DR2
      - A batch retires at its last primitive read and frees slot *s*. A
        stalled open batch takes *s* at once and is dispatched, and its
        returns overwrite rows that the last triangle has not yet read.
      - High
      - A batch retires after its last vertex read.
-     - ``messages`` (data check), and ``test=random,seed=2`` with
-       ``setup_ready`` low at batch ends while the builder waits for a slot
+     - ``messages`` (data check, seeded fault caught), and
+       ``test=stalls`` with ``setup_ready`` low at every batch end while
+       the builder waits for a slot
    * - DR3
      - At ``TAG_SLOTS`` of 6 or 7 with ``disp_ready`` held low, the oldest
        window bank becomes the open bank while its batch still waits for
@@ -49,8 +51,8 @@ Faults in the plan
      - Medium
      - A bank becomes the open bank only after its batch's last dispatch
        beat, and the open bank is not written while the builder stalls.
-     - ``lookup`` with the window at its smallest, and
-       ``test=random,seed=1`` with ``disp_ready`` low for long stretches.
+     - ``lookup`` with the window at its smallest (seeded fault caught),
+       and ``test=stalls`` with ``disp_ready`` low for long stretches.
        The testbench runs at the default ``TAG_SLOTS`` of 8, so only the
        model covers the smaller windows.
    * - DR4
@@ -65,7 +67,7 @@ Faults in the plan
        with their entries reserved at issue. The hang is fixed. The rate
        is not, see below.
      - ``test=workload`` (throughput figure with the testbench's L2 at 20
-       cycles), and ``test=draws`` with 16-bit indices over ranges of every
+       cycles), and ``test=boundaries`` with 16-bit indices over ranges of every
        alignment
    * - DR5
      - A draw ends on a new vertex and the batch closes in the next cycle.
@@ -95,7 +97,7 @@ Faults in the plan
      - High
      - Fetch trims each draw to a multiple of three, skips draws of fewer
        than three, and counts what it drops.
-     - ``test=draws``, with draws of 0, 1, 2, 4 and 5 indices among normal
+     - ``test=boundaries``, with draws of 0, 1, 2, 4 and 5 indices among normal
        ones
    * - DR8
      - Beats are counted per batch, so a repeated vertex stands in for a
@@ -104,7 +106,7 @@ Faults in the plan
      - A returned bit for each row and beat, cleared at slot allocation,
        accepts only the first beat to an entry below the vertex count of a
        dispatched batch in flight. Any other beat is dropped and counted.
-     - ``test=protocol``, with a repeated vertex, an entry past the count,
+     - ``test=errors``, with a repeated vertex, an entry past the count,
        a slot not in flight and a beat 1 without beat 0
    * - DR9
      - With a synchronous reset, ``ret_ready``, ``axi_rready``,
@@ -123,7 +125,8 @@ Faults in the plan
        old row first.
      - Medium
      - A batch commits only after its last row has left the write buffer.
-     - ``lookup``, and ``test=directed`` with the index queue starved
+     - ``messages`` and ``lookup`` (seeded fault caught by both), and
+       ``test=directed`` with the index queue starved
        between triangles
    * - DR11
      - The open batch reaches 16 new vertices and hits go on. A 4-bit
@@ -132,8 +135,8 @@ Faults in the plan
      - Medium
      - The data write is enabled only while the batch has fewer than 16
        new vertices and the builder is not stalled.
-     - ``test=directed``, with a batch at 16 new vertices followed by hits
-       and then a miss
+     - ``lookup`` (seeded fault caught), and ``test=directed``, with a
+       batch at 16 new vertices followed by hits and then a miss
    * - DR12
      - M6 is the only horizontal signal layer over the macros. It gives
        1,312 tracks over the 84 um row, or 984 after the kit's 0.25
@@ -194,11 +197,36 @@ architecture of fetch.
 Findings of the model checker
 -----------------------------
 
-+-------+--------------+----------------------+----------------+
-| Model | Failing case | Fix or decision      | Test           |
-+=======+==============+======================+================+
-| No rows yet. The Murphi models and their findings are        |
-| described in `Model checking <model_checking.html>`__, and   |
-| each counterexample is entered here with the test that       |
-| replays it.                                                  |
-+--------------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Finding
+     - Model
+     - Failing case
+     - Fix or decision
+     - Covered by
+   * - MC1
+     - ``messages``
+     - Batch 0 in slot 0 retires and batch 2 takes slot 0 and sends its
+       header. A late duplicate of batch 0's beat 0 for entry 0 meets
+       every acceptance rule and is written as batch 2's vertex, and the
+       genuine beat is then dropped as a duplicate.
+     - The handle has no batch number, so no design can tell the beats
+       apart. The interface now forbids a core to send a beat for a batch
+       once the batch's last beat has been accepted, and says that such a
+       beat is not counted.
+     - The seeded variant of ``messages`` stops on it. No port-level test
+       can show it, because the unit cannot detect it. The testbench's
+       shader cores keep the rule
+   * - MC2
+     - ``lookup``
+     - A hit registered in the cycle of a close needs the slot field of
+       the bank it hit, while the bank's slot field is rewritten when the
+       bank becomes the open bank again.
+     - A bank keeps its slot field until its new batch's first miss
+       writes it.
+     - ``lookup``, and ``test=directed`` (closes on a new index)
+
+The decisions that the models took where the plan is silent are listed in
+`Model checking <model_checking.html>`__.

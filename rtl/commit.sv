@@ -62,8 +62,17 @@ module commit (
     if (close_valid) begin
       batch_slot[close_region] <= close_slot;
       batch_count[close_region] <= close_count;
-      batch_triangles[6*close_region +: 6] <= close_triangles;
       release_slot[close_region] <= close_release_slot;
+    end
+  end
+
+  // Write each region's triangle count through a constant slice. A write at a variable
+  // offset becomes a negative shift in the Yosys netlist, which Verilator evaluates wrongly.
+  always_ff @(posedge clk) begin
+    for (int region = 0; region < 8; region++) begin
+      if (close_valid && close_region == 3'(region)) begin
+        batch_triangles[6*region +: 6] <= close_triangles;
+      end
     end
   end
 

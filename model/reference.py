@@ -15,6 +15,9 @@ BANK_ENTRIES = 16
 BATCH_TRIANGLES = 32
 RING_SLOTS = 16
 
+# Batches whose slots get a beat ahead of their header at each dispatch hold
+HELD_BATCHES = 7
+
 COUNTER_NAMES = [
     "INDICES", "HITS", "MISSES", "BATCHES", "DISPATCHED", "TRIANGLES",
     "SKIPPED_DRAWS", "TRIMMED_INDICES", "RETURN_ERRORS", "AXI_ERRORS",
@@ -133,11 +136,16 @@ def run(workload, tag_slots=TAG_SLOTS):
     for draw in workload.draws:
         builder.draw(draw)
 
+    # Dispatch is held at packets 16, 23, 30 and so on, each followed by HELD_BATCHES more
+    held = RING_SLOTS + HELD_BATCHES * workload.dispatch_holds
+    if workload.dispatch_holds and len(result.packets) < held:
+        raise ValueError(f"{len(result.packets)} packets, {held} needed for the dispatch holds")
+
     counters = result.counters
     counters["BATCHES"] = builder.closed
     counters["DISPATCHED"] = builder.dispatched
     counters["TRIANGLES"] = builder.triangles
-    counters["RETURN_ERRORS"] = sum(workload.return_faults)
+    counters["RETURN_ERRORS"] = sum(workload.return_faults) + HELD_BATCHES * workload.dispatch_holds
     counters["AXI_ERRORS"] = workload.axi_error_beats
     return result
 
@@ -199,6 +207,7 @@ def write_case(case, out, tag_slots=TAG_SLOTS):
         ("beats to slot 15", workload.return_faults[2]),
         ("beat 1 before beat 0", workload.return_faults[3]),
         ("AXI error beats", workload.axi_error_beats),
+        ("dispatch holds", workload.dispatch_holds),
     ]
     with open(os.path.join(out, "info.hex"), "w") as file:
         file.write(header)

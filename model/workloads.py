@@ -26,6 +26,7 @@ class Workload:
     memory: dict = field(default_factory=dict)
     return_faults: list = field(default_factory=lambda: [0, 0, 0, 0])
     axi_error_beats: int = 0
+    dispatch_holds: int = 0
 
 
 def store(memory, address, data):
@@ -201,10 +202,14 @@ def case_errors(rng):
         mesh_draw(rng, 5, 4, True),
         Draw([10, 11, 12, 12, 11, 13], 4, False, 8),
         mesh_draw(rng, 4, 6, True),
+        Draw(full_batches(0x1000, 12), 4, True, 4),
     ]
     workload = place(draws, rng)
+
+    # Hold dispatch three times, at packets 16, 23 and 30, for beats ahead of the header (DR8)
     workload.return_faults = [3, 3, 3, 3]
     workload.axi_error_beats = 5
+    workload.dispatch_holds = 3
     return workload
 
 

@@ -20,6 +20,7 @@ module helicon_grf_tb;
   localparam int BATCHES = 3;
   localparam int DISPATCHED = 4;
   localparam int RETURN_ERRORS = 8;
+  localparam int RING_SLOTS = 16;
 
   // AHB transfer types and sizes
   localparam logic [1:0] IDLE = 2'b00;
@@ -574,21 +575,31 @@ module helicon_grf_tb;
 
   // Tests
 
-  task automatic test_workload();
+  // Stream hits with setup always ready and give the cycles per 1,000 triangles in the steady state
+  task automatic hit_stream(input int latency, input string figure);
     longint first;
     longint last;
     int per_kilotriangle;
-
-    // Stream hits with setup always ready and L2 at 20 cycles (DR4)
     ports_open();
+    u_l2.latency = latency;
     start_walk("hits");
     finish_walk(40000);
     first = u_sink.accept_cycle[3 * 1000 + 2];
     last = u_sink.accept_cycle[3 * 4000 + 2];
     per_kilotriangle = int'((last - first) * 1000 / 3000);
-    $display("FIGURE hit_cycles_per_kilotriangle %0d", per_kilotriangle);
-    if (per_kilotriangle > 3030) fail($sformatf("%0d cycles per 1,000 triangles of hits, above 3,030", per_kilotriangle));
+    $display("FIGURE %s %0d", figure, per_kilotriangle);
+    if (per_kilotriangle > 3030)
+      fail($sformatf("%0d cycles per 1,000 triangles of hits with L2 at %0d cycles, above 3,030", per_kilotriangle,
+                     latency));
     check_counters();
+  endtask
+
+  task automatic test_workload();
+    // Stream hits with L2 at 20 cycles (DR4)
+    hit_stream(20, "hit_cycles_per_kilotriangle");
+
+    // Stream hits again at the longest L2 round trip that holds one index per cycle (DR4)
+    hit_stream(24, "hit_cycles_per_kilotriangle_l2_24");
 
     // Walk a realistic mix for power activity
     ports_random(90);
@@ -709,7 +720,10 @@ module helicon_grf_tb;
 
     // Inject return faults and AXI error responses (DR8)
     ports_random(85);
-    walk("errors", 20000);
+    start_walk("errors");
+    for (int hold = 0; hold < int'(info[10]); hold++) early_slot_beats(RING_SLOTS + HELD_BATCHES * hold);
+    finish_walk(20000);
+    check_counters();
 
     // Send AHB transfers of the wrong size or alignment
     ahb_write(REG_LIST_BASE_LO, 32'h0000_1230);
@@ -727,6 +741,48 @@ module helicon_grf_tb;
     if (!error) fail("byte read not answered with ERROR");
     ahb_expect(REG_LIST_BASE_LO, 32'h0000_1230, "LIST_BASE_LO after refused writes");
     check_counters();
+  endtask
+
+  // Hold dispatch back at packet first_packet and send beat 0 of entry 0 to the ring slots of the
+  // next HELD_BATCHES packets, which have taken their slots but have no header out (DR8, mutant 30).
+  // A batch takes its slot at its first miss, once the batch seven before it has retired,
+  // so with every dispatched batch retired the next seven hold their slots. Each
+  // beat meets every acceptance rule but the header one. Its data belongs to no vertex, so
+  // a wrong write shows at setup, as the real beat 0 of entry 0 is then dropped instead.
+  localparam int HELD_BATCHES = 7;
+
+  task automatic early_slot_beats(input int first_packet);
+    int slot;
+    longint limit;
+    limit = cycle + 20000;
+    if (first_packet < RING_SLOTS || first_packet + HELD_BATCHES > walk_packets) begin
+      fail($sformatf("walk %s: no %0d batches to hold after packet %0d of %0d", walk_name, HELD_BATCHES,
+                     first_packet, walk_packets));
+      return;
+    end
+
+    // Hold the header of first_packet and let every dispatched batch retire
+    u_cluster.hold_at = first_packet;
+    while ((u_cluster.packets_received < first_packet || packets_done < first_packet) && cycle < limit)
+      @(posedge clk);
+    repeat (400) @(posedge clk);
+
+    // Predict each slot from the last header and hold the prediction to the model
+    for (int packet = first_packet; packet < first_packet + HELD_BATCHES; packet++) begin
+      slot = (int'(u_cluster.packet_slot) + 1 + packet - first_packet) % RING_SLOTS;
+      if (slot != (int'(u_cluster.field(packet, 1)) + slot_base) % RING_SLOTS)
+        fail($sformatf("walk %s: slot %0d predicted for packet %0d, the model gives %0d", walk_name, slot, packet,
+                       u_cluster.field(packet, 1)));
+      u_cluster.early_slot = slot;
+      while (u_cluster.early_slot >= 0 && cycle < limit) @(posedge clk);
+      if (u_cluster.early_slot >= 0) fail($sformatf("walk %s: beat to slot %0d not accepted", walk_name, slot));
+    end
+    $display("walk %s: beats to the slots of packets %0d to %0d sent at %0t, ahead of their headers", walk_name,
+             first_packet, first_packet + HELD_BATCHES - 1, $time);
+    repeat (20) @(posedge clk);
+    if (u_cluster.headers_received != first_packet)
+      fail($sformatf("walk %s: header sent while dispatch was held", walk_name));
+    u_cluster.hold_at = -1;
   endtask
 
   task automatic test_directed();

@@ -40,9 +40,12 @@ module shader_cluster
   bit burst_mode = 0;
   int fault_budget [4] = '{0, 0, 0, 0};
   bit first_cycle_beat = 0;
+  int early_slot = -1;
+  int hold_at = -1;
 
   // Results
   int packets_received;
+  int headers_received;
   int faults_sent;
   int errors = 0;
 
@@ -67,6 +70,7 @@ module shader_cluster
 
   // Beat on the return port
   bit          beat_fault;
+  bit          beat_early;
   int          beat_slot;
   int          beat_entry;
 
@@ -87,6 +91,7 @@ module shader_cluster
     batch_base = batch_offset;
     slot_base = slot_offset;
     packets_received = 0;
+    headers_received = 0;
     faults_sent = 0;
   endtask
 
@@ -126,6 +131,7 @@ module shader_cluster
       if (disp_last) fail($sformatf("packet %0d ends on its header", packet));
       if (held[slot]) fail($sformatf("packet %0d uses slot %0d while its batch is held", packet, slot));
       in_packet = 1;
+      headers_received++;
       packet_beat = 0;
       packet_slot = slot;
       packet_core = disp_core;
@@ -242,6 +248,17 @@ module shader_cluster
     bit sent;
     ret_valid <= 1'b0;
 
+    // Offer the beat that the bench asked for, to a slot whose header is held back
+    if (early_slot >= 0) begin
+      ret_valid <= 1'b1;
+      ret_handle <= {4'(early_slot), 4'h0};
+      ret_beat <= 1'b0;
+      ret_data <= {16{32'hEA51_0000 | 32'(early_slot)}};
+      beat_fault = 1;
+      beat_early = 1;
+      return;
+    end
+
     if (burst_mode) begin
       slot = oldest_batch();
       if (slot < 0) return;
@@ -283,6 +300,8 @@ module shader_cluster
       for (int slot = 0; slot < SLOTS; slot++) held[slot] = 0;
       seen = '0;
       in_packet = 0;
+      early_slot = -1;
+      hold_at = -1;
       stretch_left = 0;
       stretch_low = 0;
       burst_wait = 0;
@@ -298,6 +317,7 @@ module shader_cluster
       if (ret_valid && ret_ready) begin
         if (beat_fault) begin
           faults_sent++;
+          if (beat_early) early_slot = -1;
         end else if (ret_beat) begin
           done1[beat_slot][beat_entry] = 1'b1;
         end else begin
@@ -322,6 +342,7 @@ module shader_cluster
 
       // Offer the next return beat
       if (!ret_valid || ret_ready) begin
+        beat_early = 0;
         if (edges_after_reset == 2 && first_cycle_beat) begin
           ret_valid <= 1'b1;
           ret_handle <= 8'h5A;
@@ -341,7 +362,9 @@ module shader_cluster
         end
         stretch_left--;
       end
-      disp_ready <= !(ready_stretch && stretch_low) && $urandom_range(99) < 32'(ready_percent);
+      // Hold dispatch back from the end of packet hold_at - 1, so that no header follows it
+      disp_ready <= !(ready_stretch && stretch_low) && !(hold_at >= 0 && packets_received >= hold_at)
+                    && $urandom_range(99) < 32'(ready_percent);
     end
   end
 

@@ -18,5 +18,7 @@ PDK with a core clock of 900 MHz.
 - `Floorplan <floorplan.html>`__ gives the floorplan, the power grid and
   the track budget.
 - `Integration <integration.html>`__ is written for the chip integrator.
+- `Verification <verification.html>`__ gives the reference model, the
+  testbench runs and the mutant results.
 - `Design review <design_review.html>`__ lists the faults found in the
   plan and the tests that cover them.

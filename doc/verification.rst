@@ -1,0 +1,106 @@
+Verification
+============
+
+Helicon-GRF is verified at three levels. Two Murphi models check the batch
+protocol and the lookup pipeline at their smallest colliding sizes. A
+Python reference model gives the exact dispatch and setup streams and the
+counters for every workload. A self-checking SystemVerilog testbench
+compares the RTL with the model and is run by the sign-off command on the
+RTL, and on netlists once they exist.
+
+Reference model
+---------------
+
+``model/reference.py`` walks a tile list as the specification states and
+writes, for each case, the L2 memory image, the expected dispatch packets,
+the expected setup beats and the expected counters into
+``tests/cases/NAME/``. You regenerate every case with ``make cases``.
+Batch composition does not depend on timing, so the expected streams are
+exact for any back-pressure.
+
+Testbench
+---------
+
+The testbench contains an AXI4 L2 model, four shader cores that return
+vertices out of order, a setup sink that checks every beat and an AHB-Lite
+master. Every run compares the dispatch stream, the setup stream (vertex
+data included) and all counters with the model. The bench was written from
+the specification, not from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - 4,500 triangles of hits with setup always ready and L2 at 20
+       cycles, giving ``FIGURE hit_cycles_per_kilotriangle`` (limit
+       3,030), a second stream with L2 at 24 cycles, then a mix of hits
+       and misses that gives the activity for power
+   * - ``test=random,seed=1`` and ``seed=2``
+     - Random draws with back-pressure on every valid/ready port and
+       out-of-order returns, L2 at 27 and 34 cycles
+   * - ``test=core_reset``
+     - ``rst_n`` alone between edges during active handshakes, outputs
+       checked low during reset, an access in the first cycle after it,
+       then a new walk (DR6, DR9)
+   * - ``test=fabric_reset``
+     - ``hresetn`` alone during a read, a write and idle, with the core
+       running on, and the first access after it (DR9)
+   * - ``test=boundaries``
+     - 16- and 32-bit ranges at every alignment, draws of 0, 1, 2, 4 and
+       5 indices, a list ending on a skipped draw (DR4, DR7)
+   * - ``test=errors``
+     - Repeated beats, entries past the count, slots not in flight,
+       beat 1 before beat 0, beats to allocated slots whose header has not
+       been sent, AXI error responses, AHB size and alignment errors (DR8)
+   * - ``test=directed``
+     - Closes on a new index, 16 new vertices then hits and a miss,
+       replays, back-to-back returns during every commit with the latency
+       bound, a starved index queue (DR1, DR5, DR10, DR11)
+   * - ``test=stalls``
+     - ``disp_ready`` low for long stretches and ``setup_ready`` low at
+       every batch end (DR2, DR3)
+   * - ``test=registers``
+     - Register map, START while busy, LIST_BASE during a walk, a counter
+       written while the core counts
+
+The runs take about 4 seconds of simulation together. You run them with
+``signoff run signoff/helicon_grf.toml --only design,bench``.
+
+Mutants
+-------
+
+The sign-off command draws mutants from the RTL as Yosys reads it and
+requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
+drawn in control logic. On the RTL of the first landing the bench caught 28
+of 30 (two proved equivalent) and 20 of 20.
+
+One mutant survives. It inverts the constant that marks a primitive region
+as pending while one of its rows waits in the two-row write buffer, so a
+batch could commit with its last row still buffered (DR10). A row waits in
+the buffer only when an assembly read and a builder write meet in one cycle,
+and it leaves in the next cycle without a read. Assembly reads at most one
+primitive row per three cycles, so the buffered row has always left before
+a later batch can be read. A search of 310 bench runs with setup
+back-pressure and shifted L2 delays did not reach it. This is reasoning from
+the cycle rules and not a proof, because the specification does not bound
+how often reads are reissued while ``setup_ready`` is low.
+
+Protocol models
+---------------
+
+``make model`` builds and runs the two Murphi models outside CI (Debian's
+``rumur``). Their sizes, what the scaling leaves out, their findings and
+the seeded faults are in `Model checking <model_checking.html>`__.
+
+Not covered yet
+---------------
+
+- The core selection rule (fewest batches held) is not checked, because it
+  depends on timing. The bench holds ``disp_core`` to its range.
+- The bench runs at the default ``TAG_SLOTS`` only, because a bench may
+  not override parameters. The other values are covered for DR3 by the
+  lookup model alone.
+- Coverage of lines and branches is not yet measured.

@@ -15,7 +15,7 @@ Parameters
 Parameter         Value    Meaning
 ================  =======  ==================================================
 ``TAG_SLOTS``     8        Closed batches kept in the tag window (6 to 10)
-``SCAN_CHAINS``   40       Scan chains, 39 on ``clk`` and 1 on ``hclk``
+``SCAN_CHAINS``   40       Scan chains 0 to 38 on ``clk``, 39 on ``hclk``
 ================  =======  ==================================================
 
 ``TAG_SLOTS`` is a parameter of the top with a default of 8. Sign-off uses

@@ -287,6 +287,41 @@ Size and floorplan
      - 9,500
      - 27,400
 
+The first synthesis, at ``TAG_SLOTS`` = 8, gave about twice the plan's
+estimate, because the tag's compare logic and dispatch read port, the
+index queue and the return registers map to more ASAP7 cells than the
+estimate allowed. Each slot costs about 2,300 cells and 355 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAG_SLOTS``
+     - Cells at synthesis
+     - Standard-cell area (um2)
+     - Flops
+     - Clock gates
+   * - 8 (first synthesis)
+     - 54,183
+     - 7,309
+     - 10,745
+     - 144
+   * - 7
+     - 51,783
+     - 6,933
+     - 10,194
+     - 128
+   * - 6
+     - 49,641
+     - 6,603
+     - 9,643
+     - 112
+
+No value in the accepted range reaches 50,000 placed instances, so
+``TAG_SLOTS`` is set to 6, the nearest. At 6 the first placement held
+53,175 instances besides the taps, and the clock tree and hold repair are
+expected to add about 3,000. The figures come from the synthesis runs
+recorded in ``runs/``.
+
 The synthesis don't-use list of the platform bars the ``SDF*`` and
 ``ICG*`` cells and the ``*xp*`` drive strengths, and it is kept as it is.
 The clock-gate wrapper instantiates ``ICGx1_ASAP7_75t_R`` directly, and the

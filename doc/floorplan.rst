@@ -1,0 +1,234 @@
+Floorplan
+=========
+
+Helicon-GRF is placed flat in a rectangle 1.5 times as wide as it is tall. The
+eight vertex store macros stand in a row along the north edge as four facing
+pairs, and the logic fills a band below them. The return data enters from the
+north above the channels between the macros of each pair, and the 1,024-bit
+read leaves from the east edge. The primitive store lies on its side in the
+south-east corner of the band, next to assembly.
+
+The flow builds the floorplan in three OpenROAD sessions, each of which writes
+a database to ``build/flow``:
+
+=====================  ==========================  ==========================================
+Script                 Database                    Content
+=====================  ==========================  ==========================================
+``floorplan.tcl``      ``2_1_floorplan.odb``       Outline, rows, tracks, macros, taps, pins
+``scan_swap.tcl``      ``2_2_scan.odb``            Every ``DFFHQN`` flop swapped for ``SDFHx1``
+``grid.tcl``           ``2_floorplan.odb``         Power grid and the M7 corridor
+=====================  ==========================  ==========================================
+
+Outline
+-------
+
+Starting utilization is the synthesized standard-cell area over the area of
+the rows, which is the core less the macros and their 2 um keep-out halos. It
+is 48%. The die follows from the synthesis at the chosen ``TAG_SLOTS`` and is
+fixed in ``floorplan.tcl``. The figures below are for ``TAG_SLOTS`` = 6.
+
+=============================================  ===============
+Quantity                                       Value
+=============================================  ===============
+Synthesized standard-cell area                 6,838 um2
+Rows needed at 48%                             14,246 um2
+Eight vertex macros with halos                 14,083 um2
+Primitive store with halo                      456 um2
+Loss to row and site rounding                  67 um2
+Core area needed                               28,852 um2
+Core margin on each side                       1.08 um
+Die (width x height)                           210.69 x 140.46 um
+=============================================  ===============
+
+A vertex macro with its halo takes 20.72 x 86 um, because its top edge lies on
+the core edge and needs no halo. The east macro is flush with the core edge,
+which saves another 172 um2. The die height follows from
+(1.5 H - 2.16)(H - 2.16) = 28,852 um2, which gives 140.49 um, and 140.46 um
+is used. The floorplan stage prints the result, which is 14,229 um2 of rows
+and 48.1%.
+
+If you change ``TAG_SLOTS`` or the RTL changes the area by more than about
+3%, derive the die again in the same way and change ``die_width`` and
+``die_height`` in ``floorplan.tcl``. At the first synthesis with
+``TAG_SLOTS`` = 8 (7,315 um2) the same derivation gave 214.02 x 142.68 um.
+
+Macros
+------
+
+Pair *k* holds macro *k*, mirrored (``MY``) so that its pins face east, and
+macro *k* + 4 in ``R0`` with its pins facing west. The two pin edges face each
+other across a 10 um channel, and the channel takes ``ret_data[128k +: 128]``
+from the pins above it. The pairs stand 4 um apart, so the halos of
+neighbouring pairs meet and no short rows are left between them. The row is
+flush with the east and north core edges. The scripts find the macros by
+master name and take the attribute index from the instance name
+(``u_vertex_store.g_attr[m].u_sram.u_macro``).
+
+===================  ======  ===================  ==========================
+Macro                Orient  Lower left (um)      Pins face
+===================  ======  ===================  ==========================
+attribute 0 to 3     MY      23.81, 71.25,        east, into channel 0 to 3
+                             118.69, 166.13
+                             (y = 55.30)
+attribute 4 to 7     R0      50.53, 97.97,        west, into channel 0 to 3
+                             145.41, 192.85
+                             (y = 55.30)
+primitive store      R270    167.57, 1.08         north, into the band
+===================  ======  ===================  ==========================
+
+``place_macro`` snaps a macro to the M4 pitch, so the row is rounded down to
+stay inside the core. Rows are cut 2 um around every macro by ``tapcell``,
+which also places a tap every 25 um in each row, the channels included.
+
+Pins
+----
+
+================================  =====  =====  ======================================
+Pins                              Edge   Layer  Span
+================================  =====  =====  ======================================
+``ret_data[128k +: 128]``         north  M5     above channel *k*, one track apart
+``disp_*``                        north  M5     above pairs 0 and 1
+``ret_valid``, ``ret_ready``,     north  M5     above pairs 2 and 3
+``ret_beat``, ``ret_handle``
+``setup_data``, attributes        east   M6     beside the macro row
+2, 3, 6 and 7
+``setup_data``, attributes        east   M4     beside the band, above the
+0, 1, 4 and 5, and the framing                  primitive store
+``axi_*``                         south  M5     middle half of the edge
+``ahb_*``, clocks, resets,        west   M4     whole edge
+``scan_*``
+================================  =====  =====  ======================================
+
+The ``setup_data`` pins follow the read path. Pairs 2 and 3 send their 512
+bits east over the row on M6, and pairs 0 and 1 send theirs down their channels
+and east along the top of the band on M4 and M6.
+
+M7 corridor
+-----------
+
+One third of the M7 tracks is left to the L2 return bus, which crosses the
+block. The flow keeps it as an M7 routing obstruction over the full height,
+centred on the die. The obstruction is added in ``grid.tcl`` after the grid,
+because pdngen puts no via stack under a routing obstruction. The single-cut
+stacks of the grid touch some M7 tracks inside the corridor, so the corridor
+is widened until the tracks that no supply shape touches make up one third of
+the M7 tracks of the die. At ``TAG_SLOTS`` = 6 it runs from 66.36 to 144.33 um
+(37% of the width) and leaves 1,098 free tracks of the 3,293.
+
+The LEF abstract for chip integration must show M7 as an obstruction
+everywhere except in the corridor, so that the bus can be routed through it.
+
+Power grid
+----------
+
+=========  ==========  ==========  ===========================================
+Layer      Width (um)  Pitch (um)  Use
+=========  ==========  ==========  ===========================================
+M1, M2     0.018       0.54        rails on every row
+M9         0.8         5.292       VDD and VSS straps over the whole die
+M8         0.8         4.8         straps over the macros only
+M5         0.12        4.32        straps over the vertex macros
+M6         0.288       2.496       straps over the primitive store
+=========  ==========  ==========  ===========================================
+
+Each rail is joined to every M9 strap that crosses it by a stack of single
+cuts, which takes one track on each layer from M3 to M8 at each crossing and
+leaves the rest free for signals. The M9 pitch is a ninth of the pair pitch
+(47.44 um), rounded to the site width, and starts in the first channel, so
+that the short rows of every channel hold one VDD and one VSS strap. An M8
+strap above the rows would block the stacks of the rails below it, so M8 is
+used only over the macros.
+
+The vertex macros have their supply pins on M4 as horizontal bars. Vertical
+M5 straps cross them, and a single-cut stack takes each M5 strap to the M8
+straps above, which the M9 straps cross. The primitive store lies on its side,
+so its pins run upright and take horizontal M6 straps instead, stacked to M9.
+The M8 to M9 cuts are 0.114 um apart, as wider arrays break the cut spacing
+rule.
+
+The M9 straps are the block's supply pins. For static IR drop the sign-off
+configuration feeds each rail at 15 points on M9, 40 um apart around the die
+centre, which stand for the chip's bumps.
+
+Track budget
+------------
+
+The read and return buses meet over the macro row. The macros block M1 to M4,
+so M6 is the only horizontal signal layer there. The table gives the tracks in
+each region after the global-route adjustment and the longest bus that must
+cross it.
+
+=====================  =====  ======  ==========  =========  =========  ======
+Region                 Layer  Tracks  Adjustment  Available  Bus        Share
+=====================  =====  ======  ==========  =========  =========  ======
+Macro row, 84 um tall  M6     1,312   0.10        1,181      512        43%
+Band, 51 um tall       M4     1,066   0.25        800        518        34%
+(east-bound)           M6     800     0.10        720        (both)
+Channel, 10 um wide    M3     277     0.30        194        404        49%
+                       M5     208     0.15        177
+                       M7     156     0.10        140 [#]_
+Over a vertex macro    M5     348     0.15        296        (escape)
+=====================  =====  ======  ==========  =========  =========  ======
+
+.. [#] Channels 1 and 2 lie in the M7 corridor and have no M7. Their 404 wires
+   (128 return bits, 256 read bits and about 20 controls) use M3 and M5 in the
+   channel and M5 over the two macros beside it.
+
+The global route uses these adjustments:
+
+=====  ==========  ============================================================
+Layer  Adjustment  Reason
+=====  ==========  ============================================================
+M2     0.50        rails and pin access of every cell
+M3     0.30        pin access and the single-cut supply stacks
+M4     0.25        macro pins and the band pins on the east edge
+M5     0.15        few cell pins, long vertical buses
+M6     0.10        the read bus over the macro row
+M7     0.10        the corridor is already an obstruction
+=====  ==========  ============================================================
+
+The adjustments are set only in ``groute.tcl``, so the placer does not read
+them. At ``TAG_SLOTS`` = 6 the global route of the placed design ended with no
+overflow, at 37% of M6, 25% of M5 and 3% of M7. The busiest bins form a column
+in the band below channel 1, inside the M7 corridor, where the vertical wires
+have only M3 and M5. The macro row itself stays below the band's usage. That route is taken
+before the clock tree, so ``clk`` is routed there as one plain net. The map is
+written to ``build/flow/reports/4_groute_congestion.png``. OpenROAD cannot save
+an image without a display, so the route stage dumps its congestion map and
+KLayout draws it.
+
+Scan flops
+----------
+
+``scan_swap.tcl`` replaces every ``DFFHQN`` flop by ``SDFHx1_ASAP7_75t_R``
+with the same name and nets, and connects its scan enable to ``scan_en``. The
+scan input is tied to the flop's own output until the chains are stitched,
+which puts a realistic load on it. ``DFFHQx4`` is on the don't-use list because
+it has no scan twin. The asynchronous flops of the reset synchronizers keep no
+scan.
+
+Checking the floorplan
+----------------------
+
+Run ``make check-floorplan`` after placement. It reads
+``build/flow/3_place.odb`` and the route settings in ``groute.tcl``, prints
+every check, and exits with 1 on a miss. It checks:
+
+- the aspect ratio of the die, within 1%,
+- starting utilization, from the synthesized cell area that the floorplan
+  stage records in the database, at 48% within 1.5 points,
+- that no row reaches into the 2 um halo of a macro,
+- the pin edge of every port by prefix, the layers of the ``setup_`` pins and
+  the ``ret_data`` bits above their channel,
+- the orientation of each pair by the side that its pins face, a channel of 9
+  to 11 um, and the primitive store at the east end of the band,
+- 40 ``scan_in`` and 40 ``scan_out`` ports, ``scan_en`` on every scan flop,
+  and that 39 chains on ``clk`` and one on ``hclk`` stay within 300 flops each.
+  The chains are not stitched yet, so their order is not checked,
+- at most 25% SLVT cells,
+- signal layers within M1 to M7 in the route settings and no signal pin above
+  M7,
+- the M7 corridor, as described above.
+
+To see it fail, damage a copy of a database or of the settings and point the
+check at it with ``FLOORPLAN_DB`` or ``GROUTE_SCRIPT``.

@@ -1,0 +1,93 @@
+# Helicon-GRF physical flow stages
+
+FLOW_BUILD   := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/helicon_grf/base
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOW_TECH    := $(FLOW_BUILD)/tech/tech.tcl
+FLOW_FLAVOURS ?= RVT LVT
+
+OPENROAD := openroad -threads 4 -no_init -exit
+TIMED     = /usr/bin/time -f '$(1): %e s, peak %M KB' -a -o $(FLOW_LOGS)/runtime.txt
+
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SESSION_FILES := flow/scripts/session.tcl flow/constraints/func.sdc $(FLOW_TECH)
+
+.PHONY: tech synth floorplan place groute check-floorplan signoff-early flow-clean FORCE
+
+tech: $(FLOW_TECH)
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+groute: $(FLOW_BUILD)/4_groute.odb
+
+# Write a stamp with the hash of a stage's inputs, touching it only when the hash changes,
+# so that a stage reruns when the content of its inputs changes and never for a new date alone.
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
+	@(sha256sum $(2); echo '$(3)') | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call content_stamp,tech,flow/tech/make_tech.py flow/config.mk,$(FLOW_FLAVOURS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
+$(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(SESSION_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/grid.tcl))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl))
+$(eval $(call content_stamp,groute,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/groute.tcl))
+
+# Fail a stage whose constraints name an object that does not exist
+define stage_log_check
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].* not found' $(FLOW_LOGS)/$(1).log
+endef
+
+# Technology set-up from the installed kit
+$(FLOW_TECH) $(FLOW_BUILD)/tech/dont_use.txt &: $(FLOW_STAMPS)/tech.sha
+	python3 flow/tech/make_tech.py --flavours '$(FLOW_FLAVOURS)' | tee $(FLOW_LOGS)/tech.log
+
+# Synthesis at the slow corner through ORFS
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha $(FLOW_TECH)
+	rm -f $(FLOW_RESULTS)/1_*
+	$(call TIMED,synth) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+		NUM_CORES=4 ASAP7_USE_VT='$(FLOW_FLAVOURS)' \
+		DONT_USE_CELLS='$(shell cat $(FLOW_BUILD)/tech/dont_use.txt 2>/dev/null)' synth \
+		> $(FLOW_LOGS)/synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/synth.log; false)
+	@mkdir -p $(FLOW_BUILD)/reports
+	python3 flow/scripts/synth_cells.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/tech/stdcells_SS.lib | tee $(FLOW_BUILD)/reports/1_synth_cells.txt
+
+# Floorplan, scan swap and power grid
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	@mkdir -p $(FLOW_BUILD)/reports
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
+		$(call TIMED,floorplan) $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan.log
+	$(call stage_log_check,floorplan)
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,scan_swap) $(OPENROAD) flow/scripts/scan_swap.tcl 2>&1 | tee $(FLOW_LOGS)/scan_swap.log
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,grid) $(OPENROAD) flow/scripts/grid.tcl 2>&1 | tee $(FLOW_LOGS)/grid.log
+
+# Global and detailed placement
+$(FLOW_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,place) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_LOGS)/place.log
+	$(call stage_log_check,place)
+
+# Global route, with the congestion map drawn off screen
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_STAMPS)/groute.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+		$(call TIMED,groute) openroad -threads 4 -no_init -no_splash -gui -exit flow/scripts/groute.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/groute.log
+	$(call stage_log_check,groute)
+	klayout -zz -r flow/scripts/congestion_image.py -rd heatmap=$(FLOW_BUILD)/reports/4_groute_congestion.csv \
+		-rd macros=$(FLOW_BUILD)/reports/4_groute_macros.csv -rd out=$(FLOW_BUILD)/reports/4_groute_congestion.png
+
+# Checks of the placed design
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff-early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/helicon_grf.toml --early $(FLOW_BUILD)/3_place.odb --out $(FLOW_BUILD)/signoff-early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

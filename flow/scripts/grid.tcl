@@ -1,0 +1,131 @@
+# Helicon-GRF power grid
+
+source flow/scripts/session.tcl
+read_db $flow_build/2_2_scan.odb
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Find the first channel and the pair pitch from the placed vertex store
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend macro_edges [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+    }
+}
+set macro_edges [lsort -real -index 0 $macro_edges]
+set channel_left [lindex $macro_edges 0 1]
+set pair_pitch [expr {[lindex $macro_edges 2 0] - [lindex $macro_edges 0 0]}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# Set the M9 pitch to a ninth of the pair pitch, rounded to the 0.054 um site, and start it in the first
+# channel, so that the short rows of every channel hold one VDD and one VSS strap.
+set strap_pitch [expr {round($pair_pitch / 9.0 / 0.054) * 0.054}]
+set strap_offset [expr {fmod($channel_left + 2.5 - $core_left, $strap_pitch)}]
+set strap_spacing [expr {$strap_pitch / 2.0 - 0.8}]
+
+# Rails on M1 and M2 and straps on M9 over the core.
+# M8 is kept to the macros, because an M8 strap above the rows would cut the stacks of the rails beneath it.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+
+# Stack a single cut from each rail to M9 so that every stack blocks one track on each layer from M3 to M8
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
+
+# Strap the SRAM supply pins on M4 to M8 through vertical M5 straps, and M8 to the M9 straps above
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -orient {R0 R180 MX MY} \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.08 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 1.6 -pitch 4.8 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 1 -max_columns 1
+
+# Space the M8 to M9 cuts wider than the default arrays, which break the cut spacing rule
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The primitive store lies on its side, so its M4 supply pins run upright and take horizontal M6 straps to M9
+define_pdn_grid -name sram_turned -macro -cells fakeram7_256x32 -orient {R90 R270 MXR90 MYR90} \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram_turned -layer M6 -width 0.288 -spacing 0.96 -pitch 2.496 -offset 0.5
+add_pdn_connect -grid sram_turned -layers {M4 M6} -max_rows 1 -max_columns 1
+add_pdn_connect -grid sram_turned -layers {M6 M9} -max_rows 1 -max_columns 1
+
+# Build the grid
+pdngen
+puts "grid: M9 straps 0.8 um wide at a pitch of $strap_pitch um from $strap_offset um"
+
+# Reserve M7 over the full height in the middle of the die for the L2 return bus.
+# The corridor is added after pdngen, which puts no stack under a routing obstruction, and it is widened
+# until its free tracks, those that no stack touches, make up one third of the M7 tracks of the die.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_tracks {}
+foreach track [[$block findTrackGrid $m7] getGridX] {
+    lappend m7_tracks [expr {$track / double($dbu)}]
+}
+set m7_keepout [expr {([$m7 getWidth] / 2.0 + [$m7 getSpacing]) / $dbu}]
+
+# Collect the x extent of every supply via that lands on M7
+set stack_edges {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                continue
+            }
+            set via [$wire getTechVia]
+            if {$via eq "NULL"} {
+                set via [$wire getBlockVia]
+            }
+            if {$m7 in [list [$via getBottomLayer] [$via getTopLayer]]} {
+                lappend stack_edges [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+set stack_edges [lsort -unique $stack_edges]
+
+# Widen the corridor about the die centre until enough of its tracks are free
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set needed [expr {int(ceil([llength $m7_tracks] / 3.0))}]
+set half_width [expr {$die_width / 6.0}]
+while 1 {
+    set corridor_left [expr {$die_width / 2.0 - $half_width}]
+    set corridor_right [expr {$die_width / 2.0 + $half_width}]
+    set free 0
+    foreach track $m7_tracks {
+        if {$track < $corridor_left || $track > $corridor_right} {
+            continue
+        }
+        set blocked 0
+        foreach edges $stack_edges {
+            if {$track > [lindex $edges 0] - $m7_keepout && $track < [lindex $edges 1] + $m7_keepout} {
+                set blocked 1
+                break
+            }
+        }
+        incr free [expr {!$blocked}]
+    }
+    if {$free >= $needed} {
+        break
+    }
+    set half_width [expr {$half_width + ($needed - $free) * [$m7 getPitch] / 2.0 / $dbu}]
+}
+odb::dbObstruction_create $block $m7 [expr {round($corridor_left * $dbu)}] [$die yMin] \
+    [expr {round($corridor_right * $dbu)}] [$die yMax]
+puts [format "grid: M7 corridor %.3f to %.3f um, %d free tracks of %d needed" $corridor_left $corridor_right $free $needed]
+
+# Stop on any supply shape or cell left unconnected
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $flow_build/2_floorplan.odb

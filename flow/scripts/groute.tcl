@@ -1,0 +1,47 @@
+# Helicon-GRF global route
+
+source flow/scripts/session.tcl
+read_db $flow_build/3_place.odb
+read_sdc flow/constraints/func.sdc
+source $tech(set_rc)
+set report_dir $flow_build/reports
+file mkdir $report_dir
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep the lower layers for pin access and give the long buses room on M5 to M7.
+# The values and the track budget behind them are in the floorplan document.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+global_route -congestion_report_file $report_dir/4_groute_congestion.rpt -allow_congestion -verbose
+write_guides $flow_build/4_groute.guide
+write_db $flow_build/4_groute.odb
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/4_groute_setup.rpt
+puts "groute: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "groute: setup TNS [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "groute: hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]] ps at the fast corner"
+
+# Dump the congestion map and the macro outlines for the picture, when the session has the GUI module
+if {[gui::enabled]} {
+    gui::dump_heatmap Routing $report_dir/4_groute_congestion.csv
+    set outlines [open $report_dir/4_groute_macros.csv w]
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $outlines [format "%s,%.3f,%.3f,%.3f,%.3f" [$inst getName] \
+                [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        }
+    }
+    close $outlines
+}

@@ -1,0 +1,66 @@
+# Helicon-GRF placement
+
+source flow/scripts/session.tcl
+read_db $flow_build/2_floorplan.odb
+read_sdc flow/constraints/func.sdc
+source $tech(set_rc)
+set_dont_use $tech(dont_use)
+
+# Stop on an unconstrained endpoint or an unclocked register
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+    error "place: check_setup found unconstrained or unclocked logic"
+}
+
+# Place globally, with the pins and macros fixed
+global_placement -timing_driven -density 0.60 -skip_io
+
+# Limit fanout, because without a limit repair_design strings the loads of the index and select nets
+# into long chains of buffers instead of trees
+set_max_fanout 16 [current_design]
+
+# Repair slew, capacitance and fanout, and give each tied input its own cell.
+# The scan enable is released from its case analysis meanwhile, because repair_design skips a constant net
+# and would leave scan_en driving every flop from its port.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_tie_fanout -separation 1.0 [lindex $tech(tie_high) 0]/[lindex $tech(tie_high) 1]
+repair_tie_fanout -separation 1.0 [lindex $tech(tie_low) 0]/[lindex $tech(tie_low) 1]
+
+# Repair setup at the slow corner. The effort is bounded to keep the stage within the CI budget,
+# and what is left goes on to the clock tree stage.
+repair_timing -setup -max_iterations 1000
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of the new cells and stop on any left open
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "place: $open_supplies supply pins are unconnected"
+}
+
+write_db $flow_build/3_place.odb
+
+# Report timing at the slow corner for setup and the fast corner for hold
+estimate_parasitics -placement
+set report_dir $flow_build/reports
+file mkdir $report_dir
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $report_dir/3_place_hold.rpt
+puts "place: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "place: setup TNS [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "place: hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]] ps at the fast corner"
+report_design_area

@@ -44,7 +44,7 @@ endef
 
 # Technology set-up from the installed kit
 $(FLOW_TECH) $(FLOW_BUILD)/tech/dont_use.txt &: $(FLOW_STAMPS)/tech.sha
-	python3 flow/tech/make_tech.py --flavours '$(FLOW_FLAVOURS)' | tee $(FLOW_LOGS)/tech.log
+	python3 flow/tech/make_tech.py --flavours '$(FLOW_FLAVOURS)' --out $(FLOW_BUILD)/tech | tee $(FLOW_LOGS)/tech.log
 
 # Synthesis at the slow corner through ORFS
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha $(FLOW_TECH)

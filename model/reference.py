@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import workloads  # noqa: E402
 
-TAG_SLOTS = 8
+TAG_SLOTS = 6
 BANK_ENTRIES = 16
 BATCH_TRIANGLES = 32
 RING_SLOTS = 16

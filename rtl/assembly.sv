@@ -3,6 +3,7 @@
 module assembly (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [3:0]    commit_pointer,
   input  logic [47:0]   batch_triangles,
@@ -12,10 +13,9 @@ module assembly (
   output logic [7:0]    row_address,
   input  logic [25:0]   row_data,
 
-  output logic          vertex_read,
-  output logic [7:0]    vertex_handle,
+  output logic          vertex_read_next,
+  output logic [7:0]    vertex_handle_next,
   input  logic [1023:0] vertex_data,
-  output logic          store_busy_next,
 
   output logic          setup_valid_q,
   input  logic          setup_ready,
@@ -56,8 +56,14 @@ module assembly (
   item_t [DEPTH-1:0] next_items;
   logic [DEPTH-1:0]  next_valid;
   item_t [2:0]       new_items;
-  logic             inflight;
-  logic             take;
+  logic              take;
+
+  // Vertex reads at the macros and out of them, by position from the oldest item
+  logic fetch_valid;
+  logic fetch_second;
+  logic flight_valid;
+  logic flight_second;
+  logic next_fetch_second;
 
   // Pick the next row of the oldest committed batch, one row in three cycles at most
   assign region = batch_pointer[2:0];
@@ -103,37 +109,52 @@ module assembly (
     new_items[2].batch_last = row_last;
   end
 
-  // Take the vertex in flight when the output register is free or being emptied
-  assign take = inflight & (~setup_valid_q | setup_ready);
+  // Take the vertex out of the macros when it is the oldest item and the output register is free or being emptied
+  logic take_when_ready;
+  logic take_when_held;
 
-  // Shift out the taken item and append a new row behind the rest
+  assign take_when_ready = flight_valid & ~flight_second;
+  assign take_when_held = take_when_ready & ~setup_valid_q;
+  assign take = setup_ready ? take_when_ready : take_when_held;
+
+  // Shift out the taken item and append a new row behind the rest. Both outcomes are
+  // formed from flops, so setup_ready only drives the final select.
+  item_t [DEPTH-1:0] kept_items;
+  logic [DEPTH-1:0]  kept_valid;
+  item_t [DEPTH-1:0] shifted_items;
+  logic [DEPTH-1:0]  shifted_valid;
+
   always_comb begin
-    int base;
-    base = 0;
+    int kept_base;
+    int shifted_base;
+    kept_items = items;
+    kept_valid = item_valid;
+    shifted_items = {items[0], items[DEPTH-1:1]};
+    shifted_valid = {1'b0, item_valid[DEPTH-1:1]};
+    kept_base = 0;
+    shifted_base = 0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (take && entry < DEPTH - 1) begin
-        next_items[entry] = items[entry + 1];
-        next_valid[entry] = item_valid[entry + 1];
-      end else if (take) begin
-        next_items[entry] = items[entry];
-        next_valid[entry] = 1'b0;
-      end else begin
-        next_items[entry] = items[entry];
-        next_valid[entry] = item_valid[entry];
-      end
-      if (next_valid[entry]) begin
-        base = entry + 1;
+      if (item_valid[entry]) begin
+        kept_base = entry + 1;
+        shifted_base = entry;
       end
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int k = 0; k < 3; k++) begin
-        if (row_pending && entry == base + k) begin
-          next_items[entry] = new_items[k];
-          next_valid[entry] = 1'b1;
+        if (row_pending && entry == kept_base + k) begin
+          kept_items[entry] = new_items[k];
+          kept_valid[entry] = 1'b1;
+        end
+        if (row_pending && entry == shifted_base + k) begin
+          shifted_items[entry] = new_items[k];
+          shifted_valid[entry] = 1'b1;
         end
       end
     end
   end
+
+  assign next_items = take ? shifted_items : kept_items;
+  assign next_valid = take ? shifted_valid : kept_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,21 +168,45 @@ module assembly (
     items <= next_items;
   end
 
-  // Pick the vertex to read, late in the cycle because it follows setup_ready, and read a fresh row's first vertex straight from the macro
-  logic       next_held;
-  logic [7:0] next_handle;
+  // Read the item behind the one coming out of the macros, or the oldest item again
+  // when nothing for it is coming out. A read lost to a held beat is issued again.
+  logic       read_if_taken;
+  logic       read_if_kept;
+  logic [7:0] handle_if_taken;
+  logic [7:0] handle_if_kept;
 
-  assign next_held = take ? item_valid[1] : item_valid[0];
-  assign next_handle = take ? items[1].handle : items[0].handle;
-  assign vertex_read = item_valid[0] | row_pending;
-  assign vertex_handle = next_held ? next_handle : new_items[0].handle;
-  assign store_busy_next = next_valid[0] | row_read;
+  assign read_if_taken = (fetch_valid & fetch_second) ? shifted_valid[1] : shifted_valid[0];
+  assign read_if_kept = (fetch_valid & ~fetch_second) ? kept_valid[1] : kept_valid[0];
+  assign handle_if_taken = (fetch_valid & fetch_second) ? shifted_items[1].handle : shifted_items[0].handle;
+  assign handle_if_kept = (fetch_valid & ~fetch_second) ? kept_items[1].handle : kept_items[0].handle;
+
+  // Resolve both outcomes of setup_ready from flops and select last, because the
+  // address and enable registers sit at the macros, far from the setup port
+  logic       read_when_ready;
+  logic       read_when_held;
+  logic [7:0] handle_when_ready;
+  logic [7:0] handle_when_held;
+
+  assign read_when_ready = take_when_ready ? read_if_taken : read_if_kept;
+  assign read_when_held = take_when_held ? read_if_taken : read_if_kept;
+  assign handle_when_ready = take_when_ready ? handle_if_taken : handle_if_kept;
+  assign handle_when_held = take_when_held ? handle_if_taken : handle_if_kept;
+
+  assign next_fetch_second = fetch_valid & (fetch_second == take);
+  assign vertex_read_next = setup_ready ? read_when_ready : read_when_held;
+  assign vertex_handle_next = setup_ready ? handle_when_ready : handle_when_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inflight <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_second <= 1'b0;
+      flight_valid <= 1'b0;
+      flight_second <= 1'b0;
     end else begin
-      inflight <= next_held | row_pending;
+      fetch_valid <= vertex_read_next;
+      fetch_second <= next_fetch_second;
+      flight_valid <= fetch_valid;
+      flight_second <= fetch_second & ~take;
     end
   end
 
@@ -184,14 +229,27 @@ module assembly (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      setup_data <= vertex_data;
+  // Load the vertex through clock gates of 64 flops each, so setup_ready drives 16 enables
+  for (genvar group = 0; group < 16; group++) begin : g_setup
+    logic        group_clock;
+    logic [63:0] data;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (take),
+      .scan_en  (scan_en),
+      .gated_clk(group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      data <= vertex_data[64*group +: 64];
     end
+
+    assign setup_data[64*group +: 64] = data;
   end
 
   assign retire = take & items[0].batch_last;
-  assign idle = ~item_valid[0] & ~row_pending & ~inflight & (batch_pointer == commit_pointer);
+  assign idle = ~item_valid[0] & ~row_pending & (batch_pointer == commit_pointer);
 
   // Check the latency from a batch's first row read to its first vertex
   logic       watch;

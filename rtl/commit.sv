@@ -18,12 +18,13 @@ module commit (
 
   input  logic        header_sent,
   input  logic [3:0]  header_slot,
-  input  logic [4:0]  header_count,
 
   input  logic [7:0]  beat_handle,
   input  logic        beat_number,
   output logic        beat_legal,
-  input  logic        store_write,
+  input  logic        beat_accepted,
+  input  logic        write_valid,
+  input  logic [3:0]  write_slot,
 
   input  logic [7:0]  pending_regions,
 
@@ -40,7 +41,6 @@ module commit (
   logic [3:0] closed_pointer;
   logic [7:0] has_vertices;
   logic [3:0] batch_slot [8];
-  logic [4:0] batch_count [8];
   logic [7:0] release_valid;
   logic [3:0] release_slot [8];
 
@@ -48,11 +48,28 @@ module commit (
   logic [15:0] slot_dispatched;
   logic [4:0]  slot_count [16];
   logic [5:0]  slot_beats [16];
+  logic [15:0] slot_complete;
   logic [31:0] returned [16];
 
   logic [2:0] retire_region;
-  logic       complete;
+  logic [7:0] region_complete;
   logic       ready;
+
+  // Take slot allocations a cycle late, which keeps the lookup out of the slot state
+  logic       allocated;
+  logic [3:0] allocated_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_slot <= allocate_slot;
+  end
 
   assign retire_region = retire_pointer[2:0];
   assign commit_region = commit_pointer[2:0];
@@ -61,7 +78,6 @@ module commit (
   always_ff @(posedge clk) begin
     if (close_valid) begin
       batch_slot[close_region] <= close_slot;
-      batch_count[close_region] <= close_count;
       release_slot[close_region] <= close_release_slot;
     end
   end
@@ -89,9 +105,14 @@ module commit (
   end
 
   // Commit the oldest batch once every beat has returned and its rows are stored
-  assign complete = ~has_vertices[commit_region]
-                    | (slot_beats[batch_slot[commit_region]] == {batch_count[commit_region], 1'b0});
-  assign ready = (commit_pointer != closed_pointer) & complete & ~pending_regions[commit_region];
+  always_comb begin
+    for (int region = 0; region < 8; region++) begin
+      region_complete[region] = ~has_vertices[region] | slot_complete[batch_slot[region]];
+    end
+  end
+
+  assign ready = (commit_pointer != closed_pointer) & region_complete[commit_region]
+                 & ~pending_regions[commit_region];
   assign commit_valid = ready & has_vertices[commit_region];
 
   always_ff @(posedge clk) begin
@@ -128,7 +149,7 @@ module commit (
       slot_dispatched <= 16'd0;
     end else begin
       for (int slot = 0; slot < 16; slot++) begin
-        if (allocate && allocate_slot == 4'(slot)) begin
+        if (allocated && allocated_slot == 4'(slot)) begin
           slot_busy[slot] <= 1'b1;
           slot_dispatched[slot] <= 1'b0;
         end else begin
@@ -143,17 +164,28 @@ module commit (
     end
   end
 
+  // Mark a beat received as it moves to the write register, and count it once written
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 16; slot++) begin
-      if (allocate && allocate_slot == 4'(slot)) begin
+      if (allocated && allocated_slot == 4'(slot)) begin
         returned[slot] <= 32'd0;
-        slot_beats[slot] <= 6'd0;
-      end else if (store_write && beat_slot == 4'(slot)) begin
+      end else if (beat_accepted && beat_slot == 4'(slot)) begin
         returned[slot][{beat_entry, beat_number}] <= 1'b1;
-        slot_beats[slot] <= slot_beats[slot] + 6'd1;
       end
-      if (header_sent && header_slot == 4'(slot)) begin
-        slot_count[slot] <= header_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      if (allocated && allocated_slot == 4'(slot)) begin
+        slot_beats[slot] <= 6'd0;
+        slot_complete[slot] <= 1'b0;
+      end else if (write_valid && write_slot == 4'(slot)) begin
+        slot_beats[slot] <= slot_beats[slot] + 6'd1;
+        slot_complete[slot] <= slot_beats[slot] == {slot_count[slot], 1'b0} - 6'd1;
+      end
+      if (close_valid && close_count != 5'd0 && close_slot == 4'(slot)) begin
+        slot_count[slot] <= close_count;
       end
     end
   end
@@ -166,6 +198,7 @@ module commit (
       assert (!(allocate && slot_busy[allocate_slot]));
       assert (!(retire && commit_pointer == retire_pointer));
       assert (!(close_valid && closed_pointer - retire_pointer == 4'd8));
+      assert (!(close_valid && close_count != 5'd0 && allocate && allocate_slot == close_slot));
     end
   end
 

@@ -21,7 +21,6 @@ module dispatch (
 
   output logic         header_sent,
   output logic [3:0]   header_slot,
-  output logic [4:0]   header_count,
   output logic         bank_release,
   output logic [3:0]   release_bank,
 
@@ -60,15 +59,24 @@ module dispatch (
     end
   end
 
-  // Packet in the output register
+  // Beat generator
   logic [2:0] beat;
   logic [2:0] last_beat;
-  logic       load;
-  logic       send;
-  logic       beat_is_header;
-  logic [3:0] packet_slot;
+  logic       generate_beat;
   logic [4:0] packet_count;
-  logic [3:0] packet_bank;
+  logic [1:0] packet_core;
+
+  // Two-beat output queue. Its write side sees only flops, so disp_ready reaches only
+  // the read side and the core counts.
+  logic [127:0] entry_data [2];
+  logic [1:0]   entry_core [2];
+  logic [3:0]   entry_bank [2];
+  logic [1:0]   entry_last;
+  logic [1:0]   entry_header;
+  logic [1:0]   entry_count;
+  logic         entry_write;
+  logic         entry_read;
+  logic         taken;
 
   // Shader core load
   logic [3:0] held [4];
@@ -77,10 +85,8 @@ module dispatch (
   logic [3:0] fewest;
 
   assign last_beat = 3'(({1'b0, head.count} + 6'd3) >> 2);
-  assign load = ~disp_valid_q | disp_ready;
-  assign send = load & queue_valid;
-  assign read_bank = head.bank;
-  assign read_group = 2'(beat - 3'd1);
+  assign generate_beat = queue_valid & (entry_count != 2'd2);
+  assign taken = disp_valid_q & disp_ready;
 
   // Choose the core that holds the fewest batches, lowest number first
   always_comb begin
@@ -100,59 +106,113 @@ module dispatch (
       read_pointer <= 4'd0;
       write_pointer <= 4'd0;
       beat <= 3'd0;
-      disp_valid_q <= 1'b0;
-      disp_last <= 1'b0;
-      disp_core <= 2'd0;
-      beat_is_header <= 1'b0;
+      read_group <= 2'd0;
     end else begin
       if (batch_push) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (load) begin
-        disp_valid_q <= queue_valid;
-      end
-      if (send) begin
-        disp_last <= beat == last_beat;
-        beat_is_header <= beat == 3'd0;
-        if (beat == 3'd0) begin
-          disp_core <= chosen_core;
-        end
+      if (generate_beat) begin
         if (beat == last_beat) begin
           beat <= 3'd0;
+          read_group <= 2'd0;
           read_pointer <= read_pointer + 4'd1;
         end else begin
           beat <= beat + 3'd1;
+          read_group <= beat[1:0];
         end
       end
     end
   end
 
-  // Format the beat
+  // Keep the packet's bank, count and core from its header, so index beats read the tag from flops
   always_ff @(posedge clk) begin
-    if (send && beat == 3'd0) begin
-      disp_data <= {64'd0, head.draw_id, 15'd0, head.count, head.slot, head.number};
-      packet_slot <= head.slot;
+    if (generate_beat && beat == 3'd0) begin
+      read_bank <= head.bank;
       packet_count <= head.count;
-      packet_bank <= head.bank;
-    end else if (send) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if ({1'b0, read_group, 2'(lane)} < head.count) begin
-          disp_data[32*lane +: 32] <= read_indices[32*lane +: 32];
+      packet_core <= chosen_core;
+    end
+  end
+
+  // Format the beat into the free entry
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (generate_beat && entry_write == 1'(entry)) begin
+        entry_last[entry] <= beat == last_beat;
+        entry_header[entry] <= beat == 3'd0;
+        if (beat == 3'd0) begin
+          entry_data[entry] <= {64'd0, head.draw_id, 15'd0, head.count, head.slot, head.number};
+          entry_core[entry] <= chosen_core;
+          entry_bank[entry] <= head.bank;
         end else begin
-          disp_data[32*lane +: 32] <= 32'd0;
+          entry_core[entry] <= packet_core;
+          entry_bank[entry] <= read_bank;
+          for (int lane = 0; lane < 4; lane++) begin
+            if ({1'b0, read_group, 2'(lane)} < packet_count) begin
+              entry_data[entry][32*lane +: 32] <= read_indices[32*lane +: 32];
+            end else begin
+              entry_data[entry][32*lane +: 32] <= 32'd0;
+            end
+          end
         end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= 2'd0;
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+      disp_valid_q <= 1'b0;
+    end else begin
+      entry_count <= entry_count + 2'(generate_beat) - 2'(taken);
+      disp_valid_q <= (entry_count + 2'(generate_beat) - 2'(taken)) != 2'd0;
+      if (generate_beat) begin
+        entry_write <= ~entry_write;
+      end
+      if (taken) begin
+        entry_read <= ~entry_read;
+      end
+    end
+  end
+
+  // Keep a copy of the read pointer for each lane of disp_data, so each copy selects only
+  // 32 bits next to the pins. The keep attribute stops synthesis from merging the copies.
+  logic [3:0] lane_read;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_read[lane] <= 1'b0;
+      end else if (taken) begin
+        lane_read[lane] <= ~lane_read[lane];
+      end
+    end
+
+    assign disp_data[32*lane +: 32] = entry_data[lane_read[lane]][32*lane +: 32];
+  end
+
+  assign disp_core = entry_core[entry_read];
+  assign disp_last = entry_last[entry_read];
 
   // Report the header and the last beat as they are taken
-  assign header_sent = disp_valid_q & disp_ready & beat_is_header;
-  assign header_slot = packet_slot;
-  assign header_count = packet_count;
-  assign bank_release = disp_valid_q & disp_ready & disp_last;
-  assign release_bank = packet_bank;
+  assign header_sent = taken & entry_header[entry_read];
+  assign header_slot = disp_data[11:8];
+  assign bank_release = taken & disp_last;
+  assign release_bank = entry_bank[entry_read];
 
-  // Count batches per core from header to commit
+  // Count batches per core from header to commit, with both outcomes of disp_ready formed ahead
+  logic [3:0] held_if_sent [4];
+  logic [3:0] held_if_not [4];
+
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      held_if_not[core] = held[core] - 4'(commit_valid && core_of_region[commit_region] == 2'(core));
+      held_if_sent[core] = held_if_not[core] + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int core = 0; core < 4; core++) begin
@@ -162,20 +222,18 @@ module dispatch (
     end else begin
       count_dispatch <= header_sent;
       for (int core = 0; core < 4; core++) begin
-        held[core] <= held[core]
-                      + 4'(header_sent && disp_core == 2'(core))
-                      - 4'(commit_valid && core_of_region[commit_region] == 2'(core));
+        held[core] <= (header_sent && disp_core == 2'(core)) ? held_if_sent[core] : held_if_not[core];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send && beat == 3'd0) begin
+    if (generate_beat && beat == 3'd0) begin
       core_of_region[head.region] <= chosen_core;
     end
   end
 
-  assign idle = ~queue_valid & ~disp_valid_q;
+  assign idle = ~queue_valid & (entry_count == 2'd0);
 
   // Regions bound the batches in flight, so the queue never overflows
   always @(posedge clk) begin

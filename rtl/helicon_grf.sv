@@ -1,7 +1,7 @@
 // Helicon-GRF geometry re-fetch unit
 
 module helicon_grf #(
-  parameter int TAG_SLOTS = 8,
+  parameter int TAG_SLOTS = 6,
   parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   clk,
@@ -66,6 +66,15 @@ module helicon_grf #(
     .clk      (clk),
     .rst_n_in (rst_n),
     .rst_n_out(core_rst_n)
+  );
+
+  // Give the handshake gates their own synchronizer, away from the core reset tree
+  logic port_rst_n;
+
+  reset_sync u_port_reset (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst_n_out(port_rst_n)
   );
 
   reset_sync u_fabric_reset (
@@ -228,15 +237,17 @@ module helicon_grf #(
   );
 
   // Tag and batch builder
-  logic [31:0]         lookup_index;
-  logic [BANKS-1:0]    write_bank;
-  logic [3:0]          write_entry;
+  logic [31:0]         replay_index_next;
+  logic                replay_next;
+  logic [31:0]         write_index;
+  logic [BANKS-1:0]    open_bank;
   logic                write_enable;
-  logic                insert;
+  logic                insert_allowed;
   logic                clear_all;
-  logic [BANKS-1:0]    clear_bank;
+  logic                rotate;
   logic [16*BANKS-1:0] hit_vector;
   logic                hit_any;
+  logic [15:0]         open_valid;
   logic [3:0]          read_bank;
   logic [1:0]          read_group;
   logic [127:0]        read_indices;
@@ -244,21 +255,24 @@ module helicon_grf #(
   tag #(
     .BANKS(BANKS)
   ) u_tag (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .lookup_index(lookup_index),
-    .write_bank  (write_bank),
-    .write_entry (write_entry),
-    .write_enable(write_enable),
-    .insert      (insert),
-    .clear_all   (clear_all),
-    .clear_bank  (clear_bank),
-    .hit_vector  (hit_vector),
-    .hit_any     (hit_any),
-    .read_bank   (read_bank),
-    .read_group  (read_group),
-    .read_indices(read_indices)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .queue_index      (queue_index),
+    .replay_index_next(replay_index_next),
+    .replay_next      (replay_next),
+    .write_index      (write_index),
+    .open_bank        (open_bank),
+    .write_enable     (write_enable),
+    .insert_allowed   (insert_allowed),
+    .clear_all        (clear_all),
+    .rotate           (rotate),
+    .hit_vector       (hit_vector),
+    .hit_any          (hit_any),
+    .open_valid       (open_valid),
+    .read_bank        (read_bank),
+    .read_group       (read_group),
+    .read_indices     (read_indices)
   );
 
   logic [15:0] slot_busy;
@@ -293,15 +307,17 @@ module helicon_grf #(
     .queue_draw_end     (queue_draw_end),
     .queue_tile_end     (queue_tile_end),
     .queue_pop          (queue_pop),
-    .lookup_index       (lookup_index),
-    .write_bank         (write_bank),
-    .write_entry        (write_entry),
+    .replay_index_next  (replay_index_next),
+    .replay_next        (replay_next),
+    .write_index        (write_index),
+    .open_bank          (open_bank),
     .write_enable       (write_enable),
-    .insert             (insert),
+    .insert_allowed     (insert_allowed),
     .clear_all          (clear_all),
-    .clear_bank         (clear_bank),
+    .rotate             (rotate),
     .hit_vector         (hit_vector),
     .hit_any            (hit_any),
+    .open_valid         (open_valid),
     .slot_busy          (slot_busy),
     .retire_pointer     (retire_pointer),
     .allocate           (allocate),
@@ -333,7 +349,6 @@ module helicon_grf #(
   logic [2:0] commit_region;
   logic       header_sent;
   logic [3:0] header_slot;
-  logic [4:0] header_count;
   logic       disp_valid_q;
   logic       dispatch_idle;
 
@@ -354,7 +369,6 @@ module helicon_grf #(
     .commit_region (commit_region),
     .header_sent   (header_sent),
     .header_slot   (header_slot),
-    .header_count  (header_count),
     .bank_release  (bank_release),
     .release_bank  (release_bank),
     .disp_valid_q  (disp_valid_q),
@@ -368,31 +382,41 @@ module helicon_grf #(
 
   // Shader returns
   logic         ret_ready_q;
-  logic         store_busy;
-  logic         store_busy_next;
+  logic         vertex_read_next;
   logic [7:0]   beat_handle;
   logic         beat_number;
   logic         beat_legal;
-  logic         store_write;
-  logic [511:0] store_data;
+  logic         beat_accepted;
   logic         beat_dropped;
+  logic         write_next;
+  logic [7:0]   write_next_handle;
+  logic         write_next_number;
+  logic         write_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]   write_handle;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [511:0] write_data;
 
   return_path u_return (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .ret_valid      (ret_valid),
-    .ret_ready_q    (ret_ready_q),
-    .ret_data       (ret_data),
-    .ret_handle     (ret_handle),
-    .ret_beat       (ret_beat),
-    .store_busy     (store_busy),
-    .store_busy_next(store_busy_next),
-    .beat_handle    (beat_handle),
-    .beat_number    (beat_number),
-    .beat_legal     (beat_legal),
-    .store_write    (store_write),
-    .store_data     (store_data),
-    .beat_dropped   (beat_dropped)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .ret_valid        (ret_valid),
+    .ret_ready_q      (ret_ready_q),
+    .ret_data         (ret_data),
+    .ret_handle       (ret_handle),
+    .ret_beat         (ret_beat),
+    .store_busy_next  (vertex_read_next),
+    .beat_handle      (beat_handle),
+    .beat_number      (beat_number),
+    .beat_legal       (beat_legal),
+    .beat_accepted    (beat_accepted),
+    .beat_dropped     (beat_dropped),
+    .write_next       (write_next),
+    .write_next_handle(write_next_handle),
+    .write_next_number(write_next_number),
+    .write_valid      (write_valid),
+    .write_handle     (write_handle),
+    .write_data       (write_data)
   );
 
   always_ff @(posedge clk) begin
@@ -425,11 +449,12 @@ module helicon_grf #(
     .slot_busy          (slot_busy),
     .header_sent        (header_sent),
     .header_slot        (header_slot),
-    .header_count       (header_count),
     .beat_handle        (beat_handle),
     .beat_number        (beat_number),
     .beat_legal         (beat_legal),
-    .store_write        (store_write),
+    .beat_accepted      (beat_accepted),
+    .write_valid        (write_valid),
+    .write_slot         (write_handle[7:4]),
     .pending_regions    (builder_pending_regions | primitive_pending_regions),
     .commit_valid       (commit_valid),
     .commit_region      (commit_region),
@@ -457,22 +482,20 @@ module helicon_grf #(
     .pending_regions(primitive_pending_regions)
   );
 
-  logic          vertex_read;
-  logic [7:0]    vertex_handle;
+  logic [7:0]    vertex_handle_next;
   logic [1023:0] vertex_data;
 
   vertex_store u_vertex_store (
     .clk         (clk),
-    .read_enable (vertex_read),
-    .read_handle (vertex_handle),
+    .rst_n       (core_rst_n),
+    .read_next   (vertex_read_next),
+    .read_handle (vertex_handle_next),
     .read_data   (vertex_data),
-    .write_enable(store_write),
-    .write_beat  (beat_number),
-    .write_handle(beat_handle),
-    .write_data  (store_data)
+    .write_next  (write_next),
+    .write_beat  (write_next_number),
+    .write_handle(write_next_handle),
+    .write_data  (write_data)
   );
-
-  assign store_busy = vertex_read;
 
   // Assembly
   logic setup_valid_q;
@@ -481,16 +504,16 @@ module helicon_grf #(
   assembly u_assembly (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .commit_pointer (commit_pointer),
     .batch_triangles(batch_triangles),
     .retire         (retire),
     .row_read       (row_read),
     .row_address    (row_read_address),
     .row_data       (row_read_data),
-    .vertex_read    (vertex_read),
-    .vertex_handle  (vertex_handle),
+    .vertex_read_next  (vertex_read_next),
+    .vertex_handle_next(vertex_handle_next),
     .vertex_data    (vertex_data),
-    .store_busy_next(store_busy_next),
     .setup_valid_q  (setup_valid_q),
     .setup_ready    (setup_ready),
     .setup_data     (setup_data),
@@ -514,11 +537,11 @@ module helicon_grf #(
 
   assign core_idle = core_idle_q & ~queue_pop;
 
-  // Drop every handshake output as soon as the core reset is asserted
-  assign ret_ready = ret_ready_q & core_rst_n;
-  assign disp_valid = disp_valid_q & core_rst_n;
-  assign setup_valid = setup_valid_q & core_rst_n;
-  assign axi_arvalid = fetch_arvalid & core_rst_n;
-  assign axi_rready = fetch_rready & core_rst_n;
+  // Drop every handshake output as soon as the reset is asserted
+  assign ret_ready = ret_ready_q & port_rst_n;
+  assign disp_valid = disp_valid_q & port_rst_n;
+  assign setup_valid = setup_valid_q & port_rst_n;
+  assign axi_arvalid = fetch_arvalid & port_rst_n;
+  assign axi_rready = fetch_rready & port_rst_n;
 
 endmodule

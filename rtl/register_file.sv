@@ -1,7 +1,7 @@
 // Registers, counters and bridge clk half
 
 module register_file #(
-  parameter int TAG_SLOTS = 8
+  parameter int TAG_SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -8,7 +8,9 @@ module reset_sync (
 
   logic stage;
 
-  // Assert at once, release on the second edge
+  // Assert at once, release on the second edge. Keep each instance's flops, because
+  // synthesis would otherwise merge two synchronizers on the same input and clock.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage <= 1'b0;

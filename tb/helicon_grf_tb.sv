@@ -3,7 +3,7 @@
 module helicon_grf_tb;
   import helicon_grf_tb_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h4752_0008;
+  localparam logic [31:0] ID_VALUE = 32'h4752_0006;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real DRIVE_DELAY_NS = 0.2;
   localparam real INPUT_DELAY_NS = 0.1;

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/helicon_grf.toml
 JOBS ?= 8
 
-.PHONY: all ci bench signoff signoff-function model lint
+.PHONY: all ci check signoff signoff-function lint
 
 all: place
 
@@ -31,3 +31,7 @@ ci:
 # Whole sign-off from a clean checkout
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
+
+# Landing checks, as CI runs them
+check:
+	bash scripts/check.sh

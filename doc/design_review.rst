@@ -192,7 +192,28 @@ architecture of fetch.
        indices, reserved at issue, with up to eight reads outstanding.
        One index per cycle holds up to 25 cycles and the specification
        states 24. The 32-entry queue of the requirements stays.
-     - ``test=workload`` (figure at an L2 latency of 20 cycles)
+     - ``test=workload`` (figures at L2 latencies of 20 and 24 cycles)
+   * - SP2
+     - The plan shows the M7 corridor as an M7 obstruction in the LEF
+       abstract. An obstruction there would stop the chip router from
+       using the corridor, the opposite of the reservation. The grid's
+       via stacks also pass through M7 inside a corridor one third of the
+       die wide, which leaves fewer than one third of the tracks free.
+     - Medium
+     - Inside the block the corridor is a routing obstruction for signals.
+       It is widened to 37% of the die so that one third of the M7 tracks
+       stay free of the via stacks, and the LEF abstract must obstruct M7
+       everywhere but those tracks.
+     - ``make check-floorplan`` (free tracks in the corridor); the LEF
+       abstract is not written yet
+   * - SP3
+     - The plan's size table gives 27,400 cells before repair. The first
+       synthesis at ``TAG_SLOTS`` = 8 gave 54,183, and no value from 6 to
+       10 reaches 50,000 placed instances.
+     - Medium
+     - ``TAG_SLOTS`` is 6, the nearest, and the die is derived from the
+       synthesis at 6. The plan records the measured counts.
+     - Run R01 and the utilization check of the placed design
 
 Findings of the model checker
 -----------------------------

@@ -148,15 +148,17 @@ M7 corridor
 -----------
 
 The GPU's L2 return bus crosses over the block on M7, which runs north to
-south. One third of the block's M7 tracks are left to it, as a corridor one
-third of the die wide that covers the full height in the middle third of
-the die. With the plan's estimate of a 200 um by 133 um die, the corridor
-lies between x = 66.7 um and x = 133.3 um and holds about 1,040 of the
-3,125 M7 tracks at a 64 nm pitch. The figures follow the die that the flow
-fixes, and the LEF abstract gives the exact rectangle.
+south. One third of the block's M7 tracks are left to it, in a corridor
+over the full height near the middle of the die. The block's signals never
+use M7 inside it, but the power grid's single-cut via stacks from M8 down
+to the rails pass through M7 there. The corridor is therefore made wider
+than one third of the die, so that the tracks clear of those stacks still
+number one third of all M7 tracks. On the 210.69 x 140.46 um die it lies
+between x = 66.36 um and x = 144.33 um, with 1,098 free tracks of 3,292 at
+a 64 nm pitch.
 
-The corridor is an M7 obstruction in the LEF abstract, and the block puts
-no M7 shape in it, so you can use every M7 track inside it. The block's
+The LEF abstract must show M7 as an obstruction everywhere except the free
+tracks of the corridor, so that the chip router can use them. The block's
 own signals cross under the corridor on M6 and below. If the bus must lie
 elsewhere, the corridor has to be moved before the floorplan is fixed,
 because the macro row and the routing of the 1,024-bit read are planned

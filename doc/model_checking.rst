@@ -155,6 +155,14 @@ model. Assembly reads a whole triangle (its row and three vertices) in
 one cycle when setup takes it, so DR2 and the six-cycle latency are not
 checked here. Throughput is not checked.
 
+The model was written for the plan's pipeline, in which every decision is
+taken in the cycle of the compare. For timing, the RTL takes every decision
+but the open batch's valid bits one cycle later, from the registered hit,
+and drops and replays the lookup made in between (`Microarchitecture
+<microarchitecture.html>`__). The model has no such decide stage and no
+dropped lookups, and it has not been run again on that structure. The
+stage is covered by the testbench and by assertions in the RTL only.
+
 Decisions where the plan is silent
 ----------------------------------
 
@@ -172,8 +180,9 @@ The models take these decisions, and the RTL must follow them.
   next batch opens in that cycle if its region is free and its bank's
   batch has sent its last dispatch beat. Otherwise the builder waits.
 - An index that stalls at a first miss is taken from the queue into the
-  builder's triangle registers, so the same index is presented again in
-  the next cycle.
+  builder's triangle registers, so the same index is presented again.
+  In the RTL it is presented two cycles after its lookup, because the
+  stall is decided a cycle after the compare.
 - A full-batch miss records no handle and drops the partial triangle
   row, including a handle that the encoder produced in the same cycle.
 - A batch commits only when no row of it is in the write buffer or in

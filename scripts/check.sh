@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/logs
+passed=0
+failed=0
+failures=()
+
+# Record one named result
+record() {
+  local name="$1" status="$2"
+  if [[ $status -eq 0 ]]; then
+    passed=$((passed + 1))
+    echo "check: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "check: $name FAILED"
+  fi
+}
+
+# Judge a sign-off run by its verdict line as well as its exit code
+signoff_run() {
+  local log="$1"
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [[ $status -eq 0 ]] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+# Start the function checks beside the flow, since they share no files
+echo "check: function (lock, design, bench, coverage, mutants) started"
+signoff_run build/logs/function.log signoff/helicon_grf.toml -j 6 \
+  --only lock,design,bench,coverage,mutants --out build/signoff/function > build/logs/function.out 2>&1 &
+function_pid=$!
+
+echo "check: flow to placement started"
+make place > build/logs/flow.log 2>&1
+flow_status=$?
+tail -20 build/logs/flow.log
+record "flow to placement" $flow_status
+
+if [[ $flow_status -eq 0 ]]; then
+  echo "check: early sign-off started"
+  signoff_run build/logs/early.log signoff/helicon_grf.toml -j 6 \
+    --early build/flow/3_place.odb --out build/signoff/early
+  record "early sign-off" $?
+  make check-floorplan
+  record "floorplan and scan targets" $?
+else
+  record "early sign-off" 1
+  record "floorplan and scan targets" 1
+fi
+
+wait $function_pid
+function_status=$?
+cat build/logs/function.out
+record "function" $function_status
+
+echo "checks failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

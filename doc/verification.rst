@@ -27,6 +27,13 @@ master. Every run compares the dispatch stream, the setup stream (vertex
 data included) and all counters with the model. The bench was written from
 the specification, not from the RTL.
 
+Every run also times the first vertex of each batch that completes while
+every older vertex has been taken and ``setup_ready`` is high. Assembly is
+then idle, so the vertex must be at setup exactly seven cycles after the
+edge that takes the batch's last return beat (the sink samples it at the
+eighth edge). The interface's bound of 10 cycles is met by that and would
+not show a cycle lost in the vertex reads.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -57,8 +64,9 @@ the specification, not from the RTL.
        been sent, AXI error responses, AHB size and alignment errors (DR8)
    * - ``test=directed``
      - Closes on a new index, 16 new vertices then hits and a miss,
-       replays, back-to-back returns during every commit with the latency
-       bound, a starved index queue (DR1, DR5, DR10, DR11)
+       replays, back-to-back returns during every commit with the
+       first-vertex latency timed, a starved index queue (DR1, DR5, DR10,
+       DR11)
    * - ``test=stalls``
      - ``disp_ready`` low for long stretches and ``setup_ready`` low at
        every batch end (DR2, DR3)
@@ -74,19 +82,41 @@ Mutants
 
 The sign-off command draws mutants from the RTL as Yosys reads it and
 requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
-drawn in control logic. On the RTL of the first landing the bench caught 28
-of 30 (two proved equivalent) and 20 of 20.
+drawn in control logic. On the current RTL the bench catches 28 of 30
+over all modules and 20 of 20 in control logic. Two further mutants were
+proved equivalent, and one was set aside without proof by the check's rule
+for RAM pins and scan mode.
 
-One mutant survives. It inverts the constant that marks a primitive region
-as pending while one of its rows waits in the two-row write buffer, so a
-batch could commit with its last row still buffered (DR10). A row waits in
-the buffer only when an assembly read and a builder write meet in one cycle,
-and it leaves in the next cycle without a read. Assembly reads at most one
+A mutant that forced ``fetch_valid`` to 1 where assembly forms the
+position flag of the vertex read at the macros survived the 10-cycle
+latency bound. While no read was in the macros the flag then toggled, so
+about half the time the first read after an idle stretch was marked as a
+read of the second vertex. The vertex out of the macros was discarded and
+read again, and it reached setup one cycle late with the right data. The
+exact latency check above catches it in eight of the ten runs.
+
+Two mutants survive.
+
+The first inverts the constant that marks a primitive region as pending
+while one of its rows waits in the two-row write buffer, so a batch could
+commit with its last row still buffered (DR10). A row waits in the buffer
+only when an assembly read and a builder write meet in one cycle, and it
+leaves in the next cycle without a read. Assembly reads at most one
 primitive row per three cycles, so the buffered row has always left before
 a later batch can be read. A search of 310 bench runs with setup
 back-pressure and shifted L2 delays did not reach it. This is reasoning from
 the cycle rules and not a proof, because the specification does not bound
 how often reads are reissued while ``setup_ready`` is low.
+
+The second ties bit 2 of fetch's push count to 0 in the index queue's
+compare with 1, which marks lane 0 of an index beat as the end of its draw.
+The two compares differ only for a count of 5. Fetch takes at most four
+indices from each read (interface specification, section Performance), and
+the count is 0 in a cycle without an index beat, so the count runs from 0
+to 4. A count of 4 has bit 2 set but bit 0 clear and fails both compares.
+No port-level sequence can therefore change an output, and no test was
+added. The mutant check did not prove the mutant equivalent. This is
+reasoning from the specification and the fetch logic, not a proof.
 
 Protocol models
 ---------------

@@ -16,7 +16,7 @@ module setup_sink
   output int            accepted
 );
 
-  localparam int LATENCY_LIMIT = 10;
+  localparam int IDLE_LATENCY = 8;
 
   logic [31:0] expected [0:MAX_BEATS*BEAT_WORDS-1];
   int beats_total;
@@ -38,8 +38,11 @@ module setup_sink
   int hold_left;
   int held_beat;
 
-  // Latency watch on the first vertex of a completed batch. The limit counts edges from
+  // Latency watch on the first vertex of a completed batch. The latency counts edges from
   // the handshake of the last return beat to the edge that samples the first vertex valid.
+  // Every older vertex has been taken and setup is ready, so assembly is idle and the
+  // vertex is at setup seven cycles after that handshake, sampled at the eighth edge. The
+  // port's bound of 10 cycles would hide a lost cycle in the vertex reads.
   bit     watch;
   int     watch_beat;
   longint watch_start;
@@ -103,7 +106,7 @@ module setup_sink
     end else begin
       cycle++;
 
-      // Check the first vertex of a completed batch arrives in time
+      // Check the first vertex of a completed batch arrives on its cycle
       if (watch) begin
         if (!setup_ready) begin
           watch = 0;
@@ -111,10 +114,13 @@ module setup_sink
           watch = 0;
           latency_checks++;
           if (int'(cycle - watch_start) > latency_worst) latency_worst = int'(cycle - watch_start);
-        end else if (cycle - watch_start >= LATENCY_LIMIT) begin
+          if (cycle - watch_start != IDLE_LATENCY)
+            fail($sformatf("first vertex of the batch at triangle %0d sampled %0d edges after its last return, expected %0d",
+                           watch_beat / 3, cycle - watch_start, IDLE_LATENCY));
+        end else if (cycle - watch_start >= IDLE_LATENCY) begin
           watch = 0;
-          fail($sformatf("first vertex of the batch at triangle %0d not at setup %0d cycles after its last return",
-                         watch_beat / 3, LATENCY_LIMIT));
+          fail($sformatf("first vertex of the batch at triangle %0d not at setup %0d edges after its last return",
+                         watch_beat / 3, IDLE_LATENCY));
         end
       end
       if (complete_pulse && setup_ready && accepted == 3 * complete_first && accepted < beats_total) begin
@@ -124,7 +130,8 @@ module setup_sink
         if (setup_valid) begin
           watch = 0;
           latency_checks++;
-          if (latency_worst < 1) latency_worst = 1;
+          fail($sformatf("first vertex of the batch at triangle %0d at setup before its last return was judged",
+                         watch_beat / 3));
         end
       end
 

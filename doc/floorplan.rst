@@ -30,20 +30,20 @@ fixed in ``floorplan.tcl``. The figures below are for ``TAG_SLOTS`` = 6.
 =============================================  ===============
 Quantity                                       Value
 =============================================  ===============
-Synthesized standard-cell area                 6,838 um2
-Rows needed at 48%                             14,246 um2
+Synthesized standard-cell area                 6,991 um2
+Rows needed at 48%                             14,564 um2
 Eight vertex macros with halos                 14,083 um2
 Primitive store with halo                      456 um2
 Loss to row and site rounding                  67 um2
-Core area needed                               28,852 um2
+Core area needed                               29,170 um2
 Core margin on each side                       1.08 um
-Die (width x height)                           210.69 x 140.46 um
+Die (width x height)                           211.95 x 141.30 um
 =============================================  ===============
 
 A vertex macro with its halo takes 20.72 x 86 um, because its top edge lies on
 the core edge and needs no halo. The east macro is flush with the core edge,
 which saves another 172 um2. The die height follows from
-(1.5 H - 2.16)(H - 2.16) = 28,852 um2, which gives 140.49 um, and 140.46 um
+(1.5 H - 2.16)(H - 2.16) = 29,170 um2, which gives 141.25 um, and 141.30 um
 is used. The floorplan stage prints the result, which is 14,229 um2 of rows
 and 48.1%.
 

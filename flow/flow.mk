@@ -91,3 +91,10 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Placement picture, coloured by unit, from the placed database
+.PHONY: placement-image
+placement-image: $(FLOW_BUILD)/3_place.odb
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/scripts/placement_map.tcl
+	klayout -zz -rd placement_map=$(FLOW_BUILD)/reports/placement_map.csv \
+		-rd out=$(FLOW_BUILD)/reports/3_place_units.png -r flow/scripts/placement_image.py

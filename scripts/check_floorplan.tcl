@@ -3,7 +3,7 @@
 set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/flow/3_place.odb"}]
 set groute_script [expr {[info exists ::env(GROUTE_SCRIPT)] ? $::env(GROUTE_SCRIPT) : "flow/scripts/groute.tcl"}]
 set target_utilization 48.0
-set utilization_tolerance 1.5
+set utilization_tolerance 0.5
 set halo 2.0
 set channel_min 9.0
 set channel_max 11.0

@@ -9,8 +9,8 @@ link_design helicon_grf
 read_sdc flow/constraints/func.sdc
 
 # Outline from the synthesis at the chosen TAG_SLOTS, and macro row sizes, derived in the floorplan document
-set die_width 210.69
-set die_height 140.46
+set die_width 211.95
+set die_height 141.30
 set core_margin 1.08
 set halo 2.0
 set channel 10.0

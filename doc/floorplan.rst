@@ -44,8 +44,8 @@ A vertex macro with its halo takes 20.72 x 86 um, because its top edge lies on
 the core edge and needs no halo. The east macro is flush with the core edge,
 which saves another 172 um2. The die height follows from
 (1.5 H - 2.16)(H - 2.16) = 29,170 um2, which gives 141.25 um, and 141.30 um
-is used. The floorplan stage prints the result, which is 14,229 um2 of rows
-and 48.1%.
+is used. The floorplan stage prints the result, which is 14,578 um2 of rows
+and 48.0% (run R06).
 
 If you change ``TAG_SLOTS`` or the RTL changes the area by more than about
 3%, derive the die again in the same way and change ``die_width`` and
@@ -67,13 +67,13 @@ master name and take the attribute index from the instance name
 ===================  ======  ===================  ==========================
 Macro                Orient  Lower left (um)      Pins face
 ===================  ======  ===================  ==========================
-attribute 0 to 3     MY      23.81, 71.25,        east, into channel 0 to 3
-                             118.69, 166.13
-                             (y = 55.30)
-attribute 4 to 7     R0      50.53, 97.97,        west, into channel 0 to 3
-                             145.41, 192.85
-                             (y = 55.30)
-primitive store      R270    167.57, 1.08         north, into the band
+attribute 0 to 3     MY      25.11, 72.55,        east, into channel 0 to 3
+                             119.99, 167.43
+                             (y = 56.11)
+attribute 4 to 7     R0      51.83, 99.27,        west, into channel 0 to 3
+                             146.71, 194.15
+                             (y = 56.11)
+primitive store      R270    168.87, 1.08         north, into the band
 ===================  ======  ===================  ==========================
 
 ``place_macro`` snaps a macro to the M4 pitch, so the row is rounded down to
@@ -112,8 +112,8 @@ centred on the die. The obstruction is added in ``grid.tcl`` after the grid,
 because pdngen puts no via stack under a routing obstruction. The single-cut
 stacks of the grid touch some M7 tracks inside the corridor, so the corridor
 is widened until the tracks that no supply shape touches make up one third of
-the M7 tracks of the die. At ``TAG_SLOTS`` = 6 it runs from 66.36 to 144.33 um
-(37% of the width) and leaves 1,098 free tracks of the 3,293.
+the M7 tracks of the die. On the die of run R06 it runs from 66.71 to 145.24 um
+(37% of the width) and leaves 1,104 free tracks of the 3,312.
 
 The LEF abstract for chip integration must show M7 as an obstruction
 everywhere except in the corridor, so that the bus can be routed through it.

@@ -153,8 +153,8 @@ over the full height near the middle of the die. The block's signals never
 use M7 inside it, but the power grid's single-cut via stacks from M8 down
 to the rails pass through M7 there. The corridor is therefore made wider
 than one third of the die, so that the tracks clear of those stacks still
-number one third of all M7 tracks. On the 210.69 x 140.46 um die it lies
-between x = 66.36 um and x = 144.33 um, with 1,098 free tracks of 3,292 at
+number one third of all M7 tracks. On the 211.95 x 141.30 um die it lies
+between x = 66.71 um and x = 145.24 um, with 1,104 free tracks of 3,312 at
 a 64 nm pitch.
 
 The LEF abstract must show M7 as an obstruction everywhere except the free

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each flow run that decided something. WNS and TNS are setup
+at the slow corner with ideal clocks, 5% OCV and 35 ps uncertainty; hold is
+at the fast corner. Area is the standard-cell area at synthesis. Each run
+has its own record below the table, but R03, an intermediate state of the
+RTL timing changes that decided nothing on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `R01 <r01_first_synthesis.html>`__
+     - 2aeac22, ``TAG_SLOTS`` 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,309
+   * - `R02 <r02_first_placement.html>`__
+     - 9816f6e, ``TAG_SLOTS`` 6
+     - placement
+     - -535.1
+     - -402.0
+     - +8.4
+     -
+     -
+     - 6,603
+   * - R03
+     - working tree, ``TAG_SLOTS`` 6
+     - placement
+     - -243
+     - -27.3
+     - -8.2
+     -
+     -
+     -
+   * - `R04 <r04_retimed_placement.html>`__
+     - working tree, ``TAG_SLOTS`` 6
+     - global route
+     - -41.7 (placed), -95.5 (routed)
+     - -0.72, -14.5
+     - +1.1, +2.4
+     - 0
+     -
+     - 6,942
+   * - `R05 <r05_landed_rtl.html>`__
+     - 35612d0, ``TAG_SLOTS`` 6
+     - global route
+     - -8.5 (placed), -44.6 (routed)
+     - -0.01, -5.8
+     - -8.4, -6.7
+     - 0
+     -
+     - 6,991
+   * - `R06 <r06_die_at_48.html>`__
+     - 35612d0 with the die of e840879
+     - global route
+     - -24.7 (placed), -44.9 (routed)
+     - -0.03, -9.3
+     - -7.3, -6.2
+     - 0
+     -
+     - 6,991
+
+Hold before the clock tree is reported with ideal clocks and no hold repair,
+which the clock tree stage makes.
+
+DRC is not counted before detailed routing, which has not been run yet.

@@ -407,6 +407,16 @@ Either way more than 300 ps are left for the wire and buffering that
 placement adds. The stage guard bands of the flow are taken out of this
 slack.
 
+Placement showed the budget to be optimistic. In the first placement the
+fan-out alone took about 550 ps, because the tag spreads over much of the
+band, and the loop missed by 535 ps (run R01 to R02 in ``runs/``). The RTL
+therefore copies the candidate mux and its select into every half bank, so
+that each long wire carries a flop output, and takes every decision but the
+open batch's valid bits a cycle after the compare
+(`Microarchitecture <microarchitecture.html>`__). In run R06 the loop's worst
+path into those valid bits has -1.5 ps of slack at placement with ideal
+clocks.
+
 Throughput and latency
 ----------------------
 
@@ -432,7 +442,9 @@ a gap. The 30 spare cycles cover the pipeline fill. This rate also needs
 the index queue to deliver one index a cycle, which is treated below.
 
 From a committed batch's first primitive read to its first vertex at setup
-takes three cycles by design, against a limit of six:
+takes four cycles by design, against a limit of six. The vertex store's
+address is registered at the macro pins for timing, which costs one cycle
+over the plan's three:
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +454,14 @@ takes three cycles by design, against a limit of six:
    * - 0
      - Primitive row address and read enable are presented to the macro
    * - 1
-     - The row is out, and its first handle addresses the vertex store
+     - The row is out, and its first handle is loaded into the vertex
+       store address register
    * - 2
+     - The vertex store is read
+   * - 3
      - The vertex row is out of the eight macros and is loaded into the
        output register
-   * - 3
+   * - 4
      - ``setup_valid`` is 1 with the first vertex
 
 Assembly has priority at the vertex store, so a burst of returned beats

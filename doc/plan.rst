@@ -409,7 +409,7 @@ slack.
 
 Placement showed the budget to be optimistic. In the first placement the
 fan-out alone took about 550 ps, because the tag spreads over much of the
-band, and the loop missed by 535 ps (run R01 to R02 in ``runs/``). The RTL
+band, and the loop missed by 535 ps (run R02 in ``runs/``). The RTL
 therefore copies the candidate mux and its select into every half bank, so
 that each long wire carries a flop output, and takes every decision but the
 open batch's valid bits a cycle after the compare

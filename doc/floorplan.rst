@@ -216,7 +216,7 @@ every check, and exits with 1 on a miss. It checks:
 
 - the aspect ratio of the die, within 1%,
 - starting utilization, from the synthesized cell area that the floorplan
-  stage records in the database, at 48% within 1.5 points,
+  stage records in the database, at 48% within 0.5 points,
 - that no row reaches into the 2 um halo of a macro,
 - the pin edge of every port by prefix, the layers of the ``setup_`` pins and
   the ``ret_data`` bits above their channel,
@@ -231,4 +231,12 @@ every check, and exits with 1 on a miss. It checks:
 - the M7 corridor, as described above.
 
 To see it fail, damage a copy of a database or of the settings and point the
-check at it with ``FLOORPLAN_DB`` or ``GROUTE_SCRIPT``.
+check at it with ``FLOORPLAN_DB`` or ``GROUTE_SCRIPT``. It was seen to fail on
+a floorplan database with macro 5 mirrored and ``axi_rlast`` moved to the west
+edge, and on route settings that allowed M8, with four misses::
+
+    check_floorplan: FAIL pair 1: macro 1 pins east, macro 5 pins east, channel -6.72 um, flush with the north core edge yes
+    check_floorplan: FAIL 319 rows reach into a 2.0 um halo around the nine macros
+    check_floorplan: FAIL pin edges by prefix (...): 129 misplaced {axi_rlast on west} {ret_data[128] not above channel 1} ...
+    check_floorplan: FAIL signal layers M2 to M8 in groute.tcl, allowed M1 to M7
+    check_floorplan: FAILED, 4 checks missed

@@ -240,3 +240,67 @@ edge, and on route settings that allowed M8, with four misses::
     check_floorplan: FAIL pin edges by prefix (...): 129 misplaced {axi_rlast on west} {ret_data[128] not above channel 1} ...
     check_floorplan: FAIL signal layers M2 to M8 in groute.tcl, allowed M1 to M7
     check_floorplan: FAILED, 4 checks missed
+
+Clock tree
+----------
+
+Run ``make cts`` to build the trees of ``clk`` and ``hclk`` on the placed
+design. The stage runs ``flow/scripts/cts.tcl`` on ``build/flow/3_place.odb``
+and writes ``build/flow/4_cts.odb``, with its reports in
+``build/flow/reports/4_cts_*.rpt``. The global route stage still reads the
+placed database.
+
+The nine SRAM clock pins are taken off ``clk`` before the tree is built,
+because the tree builder would put them on a macro tree of their own that is
+clocked well ahead of the registers. Once the tree is built, each SRAM clock
+pin is connected to the nearest leaf net of the register tree. Clock wires are
+estimated on M5, which has about a third of the resistance of the platform's
+default clock wire. The tree uses the clock buffers of the technology set-up
+(``BUFx4`` to ``BUFx16f``, LVT) with ``BUFx12f`` at the root, and no
+non-default rule, because with one the later timing repair is known to stop
+on ODB-0445 on this kit.
+
+The clock buffers are then legalized, and ``func.sdc`` is read again with
+``clock_tree_built`` set, so that clocks are propagated and the port budgets
+count from the mean clock arrival. The mean is taken when the constraints are
+read, so the wires are estimated first. Setup is repaired, then hold with a
+margin of 5 ps, and the cells are legalized with a reach of 80 um across and
+100 um along the macros. The default reach of 27 um left 12 hold buffers in
+the channels between the macros of a pair unplaced (DPL-0036). The constraints
+are read once more before the reports.
+
+Run R07 built the trees on the placed database of run R06 in 444 s with four
+threads. Setup is reported at the slow corner and hold at the fast corner,
+both with propagated clocks and estimated wires:
+
+=============================================  ===================
+Quantity                                       Run R07
+=============================================  ===================
+Setup WNS / TNS, slow                          -16.7 ps / -18.6 ps
+Hold WNS, fast                                 +0.3 ps
+Hold buffers added                             3,764
+Setup repair                                   197 buffers, 231 cells resized
+Delay buffers balancing the clock gates        21
+``clk`` latency, slow (registers and SRAMs)    390 to 575 ps
+``clk`` latency, fast                          219 to 355 ps
+``clk`` skew, setup at slow / hold at fast     231.8 ps / -146.6 ps
+``hclk`` latency, slow                         218 to 253 ps
+``hclk`` latency, fast                         121 to 140 ps
+``hclk`` skew, setup at slow / hold at fast    83.3 ps / -43.2 ps
+Standard-cell area                             20,497 um2 (70%)
+=============================================  ===================
+
+The skew figures are those of ``report_clock_skew`` and include the clock
+uncertainty. Four of the vertex macros are 45 to 49 um from the nearest leaf
+buffer, and the latest ``clk`` arrival is at one of them (``g_attr[7]``). The
+worst hold slack before repair was -63.9 ps, at an address input of that
+macro.
+
+The tree builder puts every clock pin that is not a register on its macro
+tree, so the clock gates of the tag entries and of assembly are clocked early
+and balanced only by the delay buffers. Before repair the worst setup path
+ended at the enable of an assembly clock gate (-188 ps), and repair met it.
+
+Setup was met (+0.03 ps) when repair finished. After the final legalization
+and a new reading of the constraints, two input paths miss: ``ret_data[377]`` into ``u_return.beat_data`` by 16.7 ps and
+``disp_ready`` by 1.9 ps. They are not repaired in this run.

@@ -14,12 +14,13 @@ TIMED     = /usr/bin/time -f '$(1): %e s, peak %M KB' -a -o $(FLOW_LOGS)/runtime
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SESSION_FILES := flow/scripts/session.tcl flow/constraints/func.sdc $(FLOW_TECH)
 
-.PHONY: tech synth floorplan place groute check-floorplan signoff-early flow-clean FORCE
+.PHONY: tech synth floorplan place cts groute check-floorplan signoff-early flow-clean FORCE
 
 tech: $(FLOW_TECH)
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/4_groute.odb
 
 # Write a stamp with the hash of a stage's inputs, touching it only when the hash changes,
@@ -35,6 +36,7 @@ $(eval $(call content_stamp,tech,flow/tech/make_tech.py flow/config.mk,$(FLOW_FL
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(SESSION_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/cts.tcl))
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/groute.tcl))
 
 # Fail a stage whose constraints name an object that does not exist
@@ -72,6 +74,12 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.sha
 	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
 		$(call TIMED,place) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_LOGS)/place.log
 	$(call stage_log_check,place)
+
+# Clock trees of clk and hclk, and timing repair with propagated clocks
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,cts) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_LOGS)/cts.log
+	$(call stage_log_check,cts)
 
 # Global route, with the congestion map drawn off screen
 $(FLOW_BUILD)/4_groute.odb: $(FLOW_STAMPS)/groute.sha

@@ -74,6 +74,16 @@ RTL timing changes that decided nothing on its own.
      -
      - 6,991
 
+   * - `R07 <r07_clock_tree.html>`__
+     - 35612d0 with the die of e840879
+     - clock tree
+     - -16.7
+     - -0.02
+     - +0.3
+     -
+     -
+     - 6,991
+
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.
 

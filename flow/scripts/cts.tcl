@@ -1,0 +1,137 @@
+# Helicon-GRF clock tree
+
+set stage_start [clock seconds]
+source flow/scripts/session.tcl
+read_db $flow_build/3_place.odb
+read_sdc flow/constraints/func.sdc
+source $tech(set_rc)
+set_dont_use $tech(dont_use)
+set block [ord::get_db_block]
+set report_dir $flow_build/reports
+file mkdir $report_dir
+
+# Estimate clock wires on M5, which has about a third of the platform's default resistance
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net, so the tree builder puts them on no macro tree of their own.
+# They are hung on the nearest leaf of the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "cts: macro [$inst getName] has no connected clock pin"
+    }
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+if {[llength $sram_clock_pins] != 9} {
+    error "cts: expected 9 SRAM clock pins"
+}
+
+# Build the trees of clk and hclk.
+# No non-default rule is applied, because with one the later repair_timing can stop on ODB-0445.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tech(clock_buffers) -apply_ndr none
+
+# Hang each SRAM on the nearest leaf net of the register tree of clk
+set leaf_drivers {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_.*_clk(_regs)?$} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [string match "*DF*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_drivers [[$net getFirstOutput] getInst]
+            break
+        }
+    }
+}
+puts "cts: [llength $leaf_drivers] leaf buffers on the register tree of clk"
+if {![llength $leaf_drivers]} {
+    error "cts: no leaf buffer found on the register tree of clk"
+}
+foreach iterm $sram_clock_pins {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    set leaf_net [[$nearest getFirstOutput] getNet]
+    $iterm connect $leaf_net
+    puts [format "cts: %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$leaf_net getName] \
+        [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Legalize the clock buffers
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again, so clocks are propagated and port budgets count from the mean arrival.
+# The mean is taken when the constraints are read, so the wires are estimated on the legalized tree first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+
+# Repair setup, then hold with a small margin
+repair_timing -setup -max_iterations 1000
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "cts: $hold_buffers hold buffers added"
+
+# Legalize, with a search reach of 80 um across and 100 um along the macros.
+# Hold buffers at the SRAM pins crowd the channels between the macros of a pair, and the
+# default reach of 27 um does not get the last of them out past a macro (DPL-0036).
+detailed_placement -max_displacement {80 100}
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of the new cells and stop on any left open
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "cts: $open_supplies supply pins are unconnected"
+}
+
+write_db $flow_build/4_cts.odb
+
+# Report timing with propagated clocks, setup at the slow corner and hold at the fast corner.
+# The constraints are read once more, so the port budgets are those that a new session reads from this database.
+estimate_parasitics -placement
+read_sdc flow/constraints/func.sdc
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/4_cts_hold.rpt
+puts "cts: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "cts: setup TNS [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]] ps at the slow corner"
+puts "cts: hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]] ps at the fast corner"
+
+# Report skew and latency for each clock.
+# Skew is reported for both clocks at once, because report_clock_skew -clocks fails in this OpenROAD
+# (it reads a variable that it never sets).
+set clock_report $report_dir/4_cts_clocks.rpt
+report_clock_skew -setup -scenes slow -digits 1 > $clock_report
+report_clock_skew -hold -scenes fast -digits 1 >> $clock_report
+foreach clock_name {clk hclk} {
+    foreach corner {slow fast} {
+        report_clock_latency -clocks $clock_name -scenes $corner -digits 1 >> $clock_report
+    }
+}
+report_design_area
+puts "cts: run time [expr {[clock seconds] - $stage_start}] s"

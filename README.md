@@ -22,13 +22,14 @@ yellow, commit blue, dispatch teal).*
 The figures below come from commit e840879: the flow figures from run R06
 (`runs/`), the function figures from the landing checks of that commit.
 The block is **not signed off**: it has been taken through placement and
-global route, and the clock tree, detailed routing, GDS and the whole
-sign-off run are the next work.
+global route, with a first clock tree (R07, setup -16.7 ps on two input
+paths), and detailed routing, GDS and the whole sign-off run are the next
+work.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, setup at SS | 900 MHz, WNS >= 0 at sign-off; >= -55 ps at placement | -24.7 ps placed, -44.9 ps at global route, ideal clocks | R06 | placement target met; sign-off open |
-| Hold at FF | >= 0 ps | -7.3 ps placed, before hold repair | R06 | open |
+| Hold at FF | >= 0 ps | -7.3 ps placed with ideal clocks; +0.3 ps after the first clock tree and hold repair | R06, R07 | open until sign-off |
 | Fabric clock | 400 MHz | +783.9 ps worst `hclk` setup slack placed, ideal clocks | R06 | placement met; sign-off open |
 | Scan chains | at most 300 flops, 100 MHz shift | 39 chains of 269 on `clk`, 1 of 90 on `hclk`, planned; not stitched | R06 | open |
 | SLVT share | at most 25% | 0% | R06 | met |
@@ -55,8 +56,9 @@ What is closed:
 
 What is open:
 
-- Clock trees, scan stitching, detailed routing, GDS and the whole sign-off
-  run. Every check that needs them is listed in `signoff/pending`.
+- Scan stitching, detailed routing, GDS and the whole sign-off run, and the
+  clock structure after R07 (an SRAM buffer each, the clock gates on the
+  register tree). Every check that needs them is listed in `signoff/pending`.
 - The scan shift simulation and the four-state reset simulation.
 - The layer RC table, the stage guard bands and the slack correlation record.
 - Two mutants survive; `doc/verification.rst` gives the reasoning why no
@@ -85,7 +87,7 @@ counts. Other targets:
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | Regenerates `tests/cases` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make groute` | Flow stages, each saving a database under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute` | Flow stages, each saving a database under `build/flow` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make placement-image` | Draws the placed registers coloured by unit |
 | `make model` | Runs the two Murphi models (outside CI) |

@@ -95,18 +95,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Connect the supplies of the new cells and stop on any left open
-global_connect
-set open_supplies 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr open_supplies
-        }
-    }
-}
-if {$open_supplies} {
-    error "cts: $open_supplies supply pins are unconnected"
-}
+connect_supplies cts
 
 write_db $flow_build/4_cts.odb
 

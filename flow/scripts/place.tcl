@@ -38,18 +38,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Connect the supplies of the new cells and stop on any left open
-global_connect
-set open_supplies 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr open_supplies
-        }
-    }
-}
-if {$open_supplies} {
-    error "place: $open_supplies supply pins are unconnected"
-}
+connect_supplies place
 
 write_db $flow_build/3_place.odb
 

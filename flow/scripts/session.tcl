@@ -19,3 +19,19 @@ foreach lib $tech(lib_slow) {
 foreach lib $tech(lib_fast) {
     read_liberty -corner fast $lib
 }
+
+# Connect the supplies of every cell and stop on any supply pin left open
+proc connect_supplies {stage} {
+    global_connect
+    set open_supplies 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_supplies
+            }
+        }
+    }
+    if {$open_supplies} {
+        error "$stage: $open_supplies supply pins are unconnected"
+    }
+}

@@ -1,7 +1,7 @@
 Verification
 ============
 
-Helicon-GRF is verified at three levels. Two Murphi models check the batch
+Helicon-GRF is checked at three levels. Two Murphi models check the batch
 protocol and the lookup pipeline at their smallest colliding sizes. A
 Python reference model gives the exact dispatch and setup streams and the
 counters for every workload. A self-checking SystemVerilog testbench

@@ -238,13 +238,90 @@ foreach inst [$block getInsts] {
         lappend plain [$inst getName]
     }
 }
-set core_chain [expr {int(ceil([dict get $scan_flops clk] / double($scan_chains - $fabric_chains)))}]
-set fabric_chain [dict get $scan_flops hclk]
+set fabric_flops [dict get $scan_flops hclk]
 result [expr {[dict get $scan_flops none] == 0 && $enable_open == 0}] \
-    "[dict get $scan_flops clk] scan flops on clk, $fabric_chain on hclk, [dict get $scan_flops none] on no clock port, $enable_open without scan_en"
-result [expr {$core_chain <= $chain_max_flops && $fabric_chain <= $chain_max_flops}] \
-    "chains of $core_chain flops on clk ([expr {$scan_chains - $fabric_chains}] chains) and $fabric_chain on hclk, at most $chain_max_flops"
-puts "check_floorplan: note chains are not stitched yet, so only ports, flops and chain lengths are checked"
+    "[dict get $scan_flops clk] scan flops on clk, $fabric_flops on hclk, [dict get $scan_flops none] on no clock port, $enable_open without scan_en"
+
+# Find the scan inputs and scan_out ports that a net reaches through buffers alone
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Trace every chain from its scan_in port to its scan_out port
+set chained [dict create]
+set chain_errors {}
+set longest 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set expected_clock [expr {$chain >= $scan_chains - $fabric_chains ? "hclk" : "clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set ended ""
+    while {$ended eq ""} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_errors "chain $chain forks or stops after $length flops ([llength $loads] scan loads)"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            set ended $target
+            break
+        }
+        if {[dict exists $chained [$target getName]]} {
+            lappend chain_errors "chain $chain reaches [$target getName] a second time"
+            break
+        }
+        dict set chained [$target getName] $chain
+        set clock [clock_root [[$target findITerm CLK] getNet]]
+        if {$clock ne $expected_clock} {
+            lappend chain_errors "chain $chain has [$target getName] on $clock"
+        }
+        if {$last ne "" && [regexp {^(.*_sync)\.stage\$} [$last getName] -> prefix]
+            && ![string match "${prefix}.q\$*" [$target getName]]} {
+            lappend chain_errors "chain $chain follows [$last getName] with [$target getName]"
+        }
+        set last $target
+        incr length
+        set net [[$target findITerm QN] getNet]
+    }
+    if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
+        lappend chain_errors "chain $chain ends on $ended"
+    }
+    if {$last ne "" && [regexp {_sync\.stage\$} [$last getName]]} {
+        lappend chain_errors "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    if {$length > $chain_max_flops} {
+        lappend chain_errors "chain $chain has $length flops"
+    }
+    set longest [expr {max($longest, $length)}]
+}
+set unchained [expr {[dict get $scan_flops clk] + $fabric_flops - [dict size $chained]}]
+result [expr {![llength $chain_errors] && $unchained == 0}] \
+    "$scan_chains chains traced from scan_in to scan_out, longest $longest flops (at most $chain_max_flops), one clock each, $unchained scan flops off the chains"
+foreach message [lrange $chain_errors 0 9] {
+    puts "check_floorplan:   $message"
+}
 puts "check_floorplan: note [llength $plain] flops without scan: $plain"
 
 # Threshold flavours

@@ -76,8 +76,9 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY both get a zero-wait OKAY and SEQ is served as NONSEQ, so only ahb_htrans[1] is decoded"
 
-# Static IR drop, fed at the chip's bumps on M9 at a 40 um pitch around the die centre, one point on the nearest strap of each rail
+# Static IR drop, fed at the chip's bumps on M9 at a 40 um pitch about the die centre, one point on the nearest strap
+# of each rail. The points are printed by scripts/power_sources.tcl from the floorplan database.
 [power]
 mode = "func"
-sources.VDD = [["M9", 24.512, 30.23], ["M9", 24.512, 70.23], ["M9", 24.512, 110.23], ["M9", 66.848, 30.23], ["M9", 66.848, 70.23], ["M9", 66.848, 110.23], ["M9", 103.892, 30.23], ["M9", 103.892, 70.23], ["M9", 103.892, 110.23], ["M9", 146.228, 30.23], ["M9", 146.228, 70.23], ["M9", 146.228, 110.23], ["M9", 183.272, 30.23], ["M9", 183.272, 70.23], ["M9", 183.272, 110.23]]
-sources.VSS = [["M9", 27.158, 30.23], ["M9", 27.158, 70.23], ["M9", 27.158, 110.23], ["M9", 64.202, 30.23], ["M9", 64.202, 70.23], ["M9", 64.202, 110.23], ["M9", 106.538, 30.23], ["M9", 106.538, 70.23], ["M9", 106.538, 110.23], ["M9", 143.582, 30.23], ["M9", 143.582, 70.23], ["M9", 143.582, 110.23], ["M9", 185.918, 30.23], ["M9", 185.918, 70.23], ["M9", 185.918, 110.23]]
+sources.VDD = [["M9", 25.808, 30.650], ["M9", 25.808, 70.650], ["M9", 25.808, 110.650], ["M9", 68.144, 30.650], ["M9", 68.144, 70.650], ["M9", 68.144, 110.650], ["M9", 105.188, 30.650], ["M9", 105.188, 70.650], ["M9", 105.188, 110.650], ["M9", 147.524, 30.650], ["M9", 147.524, 70.650], ["M9", 147.524, 110.650], ["M9", 184.568, 30.650], ["M9", 184.568, 70.650], ["M9", 184.568, 110.650]]
+sources.VSS = [["M9", 28.454, 30.650], ["M9", 28.454, 70.650], ["M9", 28.454, 110.650], ["M9", 65.498, 30.650], ["M9", 65.498, 70.650], ["M9", 65.498, 110.650], ["M9", 107.834, 30.650], ["M9", 107.834, 70.650], ["M9", 107.834, 110.650], ["M9", 144.878, 30.650], ["M9", 144.878, 70.650], ["M9", 144.878, 110.650], ["M9", 187.214, 30.650], ["M9", 187.214, 70.650], ["M9", 187.214, 110.650]]

@@ -14,15 +14,19 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
 # Place globally, with the pins and macros fixed
 global_placement -timing_driven -density 0.60 -skip_io
 
+# Stitch the scan chains by location
+source flow/scripts/scan_stitch.tcl
+
 # Limit fanout, because without a limit repair_design strings the loads of the index and select nets
 # into long chains of buffers instead of trees
 set_max_fanout 16 [current_design]
 
-# Repair slew, capacitance and fanout, and give each tied input its own cell.
+# Buffer the ports, repair slew, capacitance and fanout, and give each tied input its own cell.
 # The scan enable is released from its case analysis meanwhile, because repair_design skips a constant net
 # and would leave scan_en driving every flop from its port.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 1.0 [lindex $tech(tie_high) 0]/[lindex $tech(tie_high) 1]

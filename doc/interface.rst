@@ -14,12 +14,12 @@ Parameters
 ================  =======  ==================================================
 Parameter         Value    Meaning
 ================  =======  ==================================================
-``TAG_SLOTS``     8        Closed batches kept in the tag window (6 to 10)
+``TAG_SLOTS``     6        Closed batches kept in the tag window (6 to 10)
 ``SCAN_CHAINS``   40       Scan chains 0 to 38 on ``clk``, 39 on ``hclk``
 ================  =======  ==================================================
 
-``TAG_SLOTS`` is a parameter of the top with a default of 8. Sign-off uses
-the default.
+``TAG_SLOTS`` is a parameter of the top with a default of 6, the value that
+sign-off uses. The ``ID`` register then reads ``0x47520006``.
 
 Ports
 -----

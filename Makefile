@@ -17,6 +17,13 @@ all: place
 # Reference model cases
 -include tests/cases.mk
 
+# Scan shift and four-state reset simulations
+-include scripts/scan_sim/scan_sim.mk
+-include tb/reset/reset.mk
+
+# Flow tables: layer RC, stage guard bands, global-route correlation
+-include flow/tables/tables.mk
+
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module helicon_grf $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.sv tb/cells/*.sv
 
@@ -28,9 +35,9 @@ signoff-function:
 ci:
 	bash .ci/run
 
-# Whole sign-off from a clean checkout
+# Flow to GDS, the whole sign-off command and the project's own checks
 signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+	bash scripts/signoff.sh
 
 # Landing checks, as CI runs them
 check:

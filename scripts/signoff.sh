@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Helicon-GRF sign-off from a clean checkout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/logs
+passed=0
+failed=0
+failures=()
+
+# Record one named result
+record() {
+  local name="$1" status="$2"
+  if [[ $status -eq 0 ]]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED"
+  fi
+}
+
+# Build the level to GDS
+echo "signoff: flow to GDS started"
+make final > build/logs/signoff-flow.log 2>&1
+flow_status=$?
+tail -20 build/logs/signoff-flow.log
+record "flow to GDS" $flow_status
+if [[ $flow_status -ne 0 ]]; then
+  echo "signoff: $passed passed, $failed failed (${failures[*]}); nothing after the flow was run"
+  exit 1
+fi
+
+# Run the sign-off command in full, judged by its verdict line
+echo "signoff: sign-off command started"
+signoff run signoff/helicon_grf.toml -j 8 > build/logs/signoff-run.log 2>&1
+signoff_status=$?
+tail -40 build/logs/signoff-run.log
+verdict=$(grep -E '^SIGNOFF ' build/logs/signoff-run.log | tail -1)
+echo "signoff: verdict ${verdict:-none}"
+[[ $signoff_status -eq 0 && $verdict == "SIGNOFF PASS" ]]
+record "sign-off command (${verdict:-no verdict})" $?
+
+# Run the project's own checks on the final database
+for target in check-floorplan scan-sim scan-sim-broken reset-sim reset-sim-broken rc-table gr-correlation guard-bands; do
+  echo "signoff: make $target started"
+  FLOORPLAN_DB=build/flow/final/helicon_grf.odb make "$target" > "build/logs/signoff-$target.log" 2>&1
+  status=$?
+  tail -5 "build/logs/signoff-$target.log"
+  record "$target" $status
+done
+
+echo "signoff: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
+[[ $failed -eq 0 ]]

@@ -6,6 +6,8 @@ FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_LOGS    := $(FLOW_BUILD)/logs
 FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_TECH    := $(FLOW_BUILD)/tech/tech.tcl
+FLOW_FINAL   := $(FLOW_BUILD)/final
+FLOW_CELL_GDS = $(foreach flavour,$(FLOW_FLAVOURS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(flavour))_220121a.gds)
 FLOW_FLAVOURS ?= RVT LVT
 
 OPENROAD := openroad -threads 4 -no_init -exit
@@ -14,7 +16,7 @@ TIMED     = /usr/bin/time -f '$(1): %e s, peak %M KB' -a -o $(FLOW_LOGS)/runtime
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SESSION_FILES := flow/scripts/session.tcl flow/constraints/func.sdc $(FLOW_TECH)
 
-.PHONY: tech synth floorplan place cts groute check-floorplan signoff-early flow-clean FORCE
+.PHONY: tech synth floorplan place cts groute route final check-floorplan signoff-early flow-clean FORCE
 
 tech: $(FLOW_TECH)
 synth: $(FLOW_NETLIST)
@@ -22,6 +24,8 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/4_groute.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_FINAL)/helicon_grf.gds
 
 # Write a stamp with the hash of a stage's inputs, touching it only when the hash changes,
 # so that a stage reruns when the content of its inputs changes and never for a new date alone.
@@ -35,9 +39,11 @@ endef
 $(eval $(call content_stamp,tech,flow/tech/make_tech.py flow/config.mk,$(FLOW_FLAVOURS)))
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(SESSION_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/grid.tcl))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/cts.tcl))
-$(eval $(call content_stamp,groute,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/groute.tcl))
+$(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb $(SESSION_FILES) flow/scripts/groute.tcl))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/4_groute.odb $(SESSION_FILES) flow/scripts/route.tcl))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_route.odb $(SESSION_FILES) flow/scripts/final.tcl flow/scripts/stream_gds.py))
 
 # Fail a stage whose constraints name an object that does not exist
 define stage_log_check
@@ -89,6 +95,23 @@ $(FLOW_BUILD)/4_groute.odb: $(FLOW_STAMPS)/groute.sha
 	$(call stage_log_check,groute)
 	klayout -zz -r flow/scripts/congestion_image.py -rd heatmap=$(FLOW_BUILD)/reports/4_groute_congestion.csv \
 		-rd macros=$(FLOW_BUILD)/reports/4_groute_macros.csv -rd out=$(FLOW_BUILD)/reports/4_groute_congestion.png
+
+# Detailed route, antenna check and fill
+$(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,route) openroad -threads 8 -no_init -exit flow/scripts/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
+
+# Final database, DEF, netlist, extraction and GDS
+$(FLOW_FINAL)/helicon_grf.gds: $(FLOW_STAMPS)/final.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,final) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log
+	$(call stage_log_check,final)
+	set -o pipefail; $(call TIMED,gds) klayout -zz -r flow/scripts/stream_gds.py \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(FLOW_FINAL)/helicon_grf.def \
+		-rd lefs="$$(sed -n 's/^set tech(lefs) {\(.*\)}$$/\1/p' $(FLOW_TECH))" \
+		-rd gds="$(FLOW_CELL_GDS)" \
+		-rd top=helicon_grf -rd empty='fakeram.*' -rd out=$@.new 2>&1 | tee $(FLOW_LOGS)/gds.log
+	mv $@.new $@
 
 # Checks of the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -58,19 +58,21 @@ module primitive_store (
     end
   end
 
-  // Rows use 26 of the 32 bits
+  // Rows use the upper 26 of the 32 bits.
+  // Bits 5:0 are left unread because the turned macro's rd_out[0] pin, at its corner, has no access point
+  // for the detailed router (DRT-0073).
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] macro_read_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign read_data = macro_read_data[25:0];
+  assign read_data = macro_read_data[31:6];
 
   sram_256x32 u_sram (
     .clk         (clk),
     .chip_enable (read_enable | buffer_valid[0]),
     .write_enable(drain),
     .address     (read_enable ? read_row : buffer_row[0]),
-    .write_data  ({6'd0, buffer_data[0]}),
+    .write_data  ({buffer_data[0], 6'd0}),
     .read_data   (macro_read_data)
   );
 

@@ -50,6 +50,10 @@ puts "cts: [llength $leaf_drivers] leaf buffers on the register tree of clk"
 if {![llength $leaf_drivers]} {
     error "cts: no leaf buffer found on the register tree of clk"
 }
+# Give each SRAM a buffer of its own beside its clock pin, fed from the net above its nearest leaf buffer,
+# so that it is clocked near the leaves' own arrival and not through up to 50 um of leaf wire.
+set sram_levels_up 0
+set sram_index 0
 foreach iterm $sram_clock_pins {
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -63,10 +67,37 @@ foreach iterm $sram_clock_pins {
             set nearest_distance $distance
         }
     }
-    set leaf_net [[$nearest getFirstOutput] getNet]
-    $iterm connect $leaf_net
-    puts [format "cts: %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$leaf_net getName] \
-        [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    set parent_net ""
+    set upper $nearest
+    for {set level 0} {$level <= $sram_levels_up} {incr level} {
+        foreach input [$upper getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set parent_net [$input getNet]
+            }
+        }
+        set driver [$parent_net getFirstOutput]
+        if {$driver eq "NULL" || $level == $sram_levels_up} break
+        set upper [$driver getInst]
+    }
+    if {$parent_net eq ""} {
+        error "cts: leaf buffer [$nearest getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$sram_index"]
+    set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+    $sram_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $parent_net
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $sram_net
+        }
+    }
+    $iterm connect $sram_net
+    $buffer setLocation [expr {$pin_x - 200}] [expr {$pin_y - 135}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/clk on its own buffer from %s, whose leaf buffer is %.1f um away" [[$iterm getInst] getName] \
+        [$parent_net getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    incr sram_index
 }
 
 # Legalize the clock buffers
@@ -80,16 +111,24 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
-# Repair setup, then hold with a small margin
+# Repair setup, then hold with a small margin.
+# The scan enable is released for hold repair, so that the shift paths along the chains are repaired too.
 repair_timing -setup -max_iterations 1000
 set cells_before_hold [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 puts "cts: $hold_buffers hold buffers added"
 
 # Legalize, with a search reach of 80 um across and 100 um along the macros.
 # Hold buffers at the SRAM pins crowd the channels between the macros of a pair, and the
 # default reach of 27 um does not get the last of them out past a macro (DPL-0036).
+detailed_placement -max_displacement {80 100}
+
+# Repair the setup that legalization lost, and legalize the few cells that this moves
+estimate_parasitics -placement
+repair_timing -setup -max_iterations 300
 detailed_placement -max_displacement {80 100}
 optimize_mirroring
 check_placement -verbose

@@ -1,9 +1,15 @@
 # Helicon-GRF global route
 
+set stage_start [clock seconds]
 source flow/scripts/session.tcl
-read_db $flow_build/3_place.odb
-read_sdc flow/constraints/func.sdc
+read_db $flow_build/4_cts.odb
+set ::clock_tree_built 1
 source $tech(set_rc)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc flow/constraints/func.sdc
+set_dont_use $tech(dont_use)
+set block [ord::get_db_block]
 set report_dir $flow_build/reports
 file mkdir $report_dir
 
@@ -20,11 +26,37 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
 global_route -congestion_report_file $report_dir/4_groute_congestion.rpt -allow_congestion -verbose
+
+# Report timing on the route before any repair
+estimate_parasitics -global_routing
+puts "groute: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps before repair"
+
+# Repair slew and capacitance, then setup and hold, on the routed estimate, and reroute the nets that moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -max_iterations 500
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_final.rpt
+check_placement -verbose
+
+# Repair antennas by the technology LEF's rules
+repair_antennas
+check_antennas -report_file $report_dir/4_groute_antenna.rpt
+
+connect_supplies groute
 write_guides $flow_build/4_groute.guide
 write_db $flow_build/4_groute.odb
 
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
+read_sdc flow/constraints/func.sdc
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $report_dir/4_groute_setup.rpt
 puts "groute: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps at the slow corner"
@@ -45,3 +77,5 @@ if {[gui::enabled]} {
     }
     close $outlines
 }
+report_design_area
+puts "groute: run time [expr {[clock seconds] - $stage_start}] s"

@@ -207,6 +207,29 @@ which puts a realistic load on it. ``DFFHQx4`` is on the don't-use list because
 it has no scan twin. The asynchronous flops of the reset synchronizers keep no
 scan.
 
+The placement stage stitches the chains right after global placement
+(``scan_stitch.tcl``), before ports are buffered and nets repaired, so the
+chain nets get buffers where they need them. The flops of each clock are
+ordered along a serpentine of 10.8 um bands and cut into chains of nearly
+equal length.
+
+=====  =======  ======  ================================================
+Chain  Clock    Flops   Note
+=====  =======  ======  ================================================
+0-38   ``clk``  268-269 10,487 flops in all
+39     ``hclk`` 90      the AHB-Lite half and the acknowledge synchronizer
+=====  =======  ======  ================================================
+
+No chain mixes clocks, so none needs a lock-up latch. The first stage of each
+``bit_sync`` is followed on its chain by its own second stage, so no chain
+ends on a synchronizer's first stage. ``SDFHx1`` has only an inverting
+output, so a chain of odd length inverts. The stage removes the constant that
+drove each ``scan_out`` port and writes the chain order to
+``build/flow/reports/3_scan_chains.csv``, which the scan shift simulation reads.
+The clock tree and global route stages release ``scan_en`` from its case
+analysis while they repair hold, so the shift paths along the chains are
+repaired too.
+
 Checking the floorplan
 ----------------------
 
@@ -222,9 +245,10 @@ every check, and exits with 1 on a miss. It checks:
   the ``ret_data`` bits above their channel,
 - the orientation of each pair by the side that its pins face, a channel of 9
   to 11 um, and the primitive store at the east end of the band,
-- 40 ``scan_in`` and 40 ``scan_out`` ports, ``scan_en`` on every scan flop,
-  and that 39 chains on ``clk`` and one on ``hclk`` stay within 300 flops each.
-  The chains are not stitched yet, so their order is not checked,
+- 40 ``scan_in`` and 40 ``scan_out`` ports, and ``scan_en`` on every scan flop,
+- each chain, traced through buffers from its ``scan_in`` to its ``scan_out``,
+  on its own clock, at most 300 flops long, with every scan flop on exactly one
+  chain and each synchronizer's first stage followed by its second,
 - at most 25% SLVT cells,
 - signal layers within M1 to M7 in the route settings and no signal pin above
   M7,
@@ -240,6 +264,12 @@ edge, and on route settings that allowed M8, with four misses::
     check_floorplan: FAIL pin edges by prefix (...): 129 misplaced {axi_rlast on west} {ret_data[128] not above channel 1} ...
     check_floorplan: FAIL signal layers M2 to M8 in groute.tcl, allowed M1 to M7
     check_floorplan: FAILED, 4 checks missed
+
+The chain trace fails on the floorplan database, whose chains are not yet
+stitched::
+
+    check_floorplan: FAIL 40 chains traced from scan_in to scan_out, longest 0 flops (at most 300), one clock each, 10577 scan flops off the chains
+    check_floorplan:   chain 0 forks or stops after 0 flops (0 scan loads)
 
 Clock tree
 ----------

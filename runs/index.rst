@@ -83,6 +83,15 @@ RTL timing changes that decided nothing on its own.
      -
      -
      - 6,991
+   * - `R08 <r08_first_route_attempt.html>`__
+     - 35612d0, flow of d4ab919
+     - global route, detailed route stopped
+     - -24.5 (placed), +1.5 (tree), +0.3 (routed)
+     - -0.07, 0, 0
+     - +3.2, +3.1
+     - 0
+     -
+     - 6,991
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

@@ -118,7 +118,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Primitive store at the east end of the band, below the row
 set row_bottom [microns [[[dict get $vertex 0] getBBox] yMin]]
 set box [$primitive getBBox]
-result [expr {[microns [$box xMin]] > 0.75 * $die_width && [microns [$box yMax]] < $row_bottom && [pin_side $primitive] ne "east"}] \
+result [expr {[microns [$box xMin]] > 0.75 * $die_width && [microns [$box yMax]] < $row_bottom && [pin_side $primitive] eq "west"}] \
     [format "primitive store at x %.1f to %.1f um below the row, pins %s" [microns [$box xMin]] [microns [$box xMax]] [pin_side $primitive]]
 
 # Keep-out halos: no row and no standard cell closer to a macro than the halo

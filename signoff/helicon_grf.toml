@@ -1,10 +1,14 @@
 include = "signoff/helicon_grf.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which a probe run can point elsewhere with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/helicon_grf/base/1_2_yosys.v"
-odb = "build/flow/final/helicon_grf.odb"
-gds = "build/flow/final/helicon_grf.gds"
+synth = "$flow/results/asap7/helicon_grf/base/1_2_yosys.v"
+odb = "$flow/final/helicon_grf.odb"
+gds = "$flow/final/helicon_grf.gds"
 
 # Vertex store and primitive store, with models whose writes replace the word
 [[macro]]

@@ -81,12 +81,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
     lappend channels [list [expr {$left + $macro_width}] $right]
 }
 
-# Place the primitive store in the south-east corner with its pins facing north
+# Place the primitive store upright on the south edge, 20 um in from the east, with its pins facing west.
+# Its pins are 24 nm squares on M4, which the router reaches only along M4, so the macro is never turned.
 set primitive_master [$primitive_macro getMaster]
-set primitive_length [expr {[$primitive_master getHeight] / double($dbu)}]
+set primitive_width [expr {[$primitive_master getWidth] / double($dbu)}]
 place_macro -macro_name [$primitive_macro getName] \
-    -location [list [expr {$core_right - $primitive_length}] $core_bottom] -orientation R270
-set primitive_top [expr {[[$primitive_macro getBBox] yMax] / double($dbu)}]
+    -location [list [expr {$core_right - $primitive_width - 20.0}] $core_bottom] -orientation R0
 
 # Stop on a macro outside the core, off the manufacturing grid or overlapping another
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -177,7 +177,7 @@ foreach attribute {0 1 4 5} {
     lappend band_pins {*}[bus_bits setup_data [expr {128 * $attribute}] [expr {128 * $attribute + 127}]]
 }
 spread_pins [lreverse $row_pins] right M6 [expr {$row_bottom + 0.5}] [expr {$core_top - 0.5}]
-spread_pins [lreverse $band_pins] right M4 [expr {$primitive_top + $halo}] [expr {$row_bottom - 0.5}]
+spread_pins [lreverse $band_pins] right M4 [expr {$core_bottom + 0.5}] [expr {$row_bottom - 0.5}]
 
 # Place the remaining pins by interface
 suppress_message PPL 70

@@ -52,13 +52,6 @@ add_pdn_connect -grid sram -layers {M5 M8} -max_rows 1 -max_columns 1
 # Space the M8 to M9 cuts wider than the default arrays, which break the cut spacing rule
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The primitive store lies on its side, so its M4 supply pins run upright and take horizontal M6 straps to M9
-define_pdn_grid -name sram_turned -macro -cells fakeram7_256x32 -orient {R90 R270 MXR90 MYR90} \
-    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid sram_turned -layer M6 -width 0.288 -spacing 0.96 -pitch 2.496 -offset 0.5
-add_pdn_connect -grid sram_turned -layers {M4 M6} -max_rows 1 -max_columns 1
-add_pdn_connect -grid sram_turned -layers {M6 M9} -max_rows 1 -max_columns 1
-
 # Build the grid
 pdngen
 puts "grid: M9 straps 0.8 um wide at a pitch of $strap_pitch um from $strap_offset um"

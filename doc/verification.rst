@@ -77,6 +77,15 @@ not show a cycle lost in the vertex reads.
 The runs take about 4 seconds of simulation together. You run them with
 ``signoff run signoff/helicon_grf.toml --only design,bench``.
 
+Coverage
+--------
+
+The sign-off command's coverage check measures the lines and branches of the
+RTL that all ten bench runs reach together, and CI runs it on every landing
+(``make check``). The landing checks of commit e840879 measured 98.4% of lines
+and 98.9% of branches, against 90% for each. What was not reached is listed in
+``build/signoff/function/coverage/uncovered.txt``.
+
 Mutants
 -------
 
@@ -118,6 +127,41 @@ No port-level sequence can therefore change an output, and no test was
 added. The mutant check did not prove the mutant equivalent. This is
 reasoning from the specification and the fetch logic, not a proof.
 
+Reset simulation
+----------------
+
+``make reset-sim`` runs the RTL in Icarus with every register and SRAM word
+at X, through power-on, ``rst_n`` alone and ``hresetn`` alone in mid-traffic,
+and both resets together. From four cycles after each synchronized release,
+no control output (``ret_ready``, ``disp_valid``, ``setup_valid``,
+``axi_arvalid``, ``axi_rready``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_out``) may carry an X or Z bit, and the outputs that a reset holds must
+be at their reset values while it is asserted. Every top output must be on the
+testbench's control or data list, so a new port fails the run until it is
+classified. ``make reset-sim-broken`` passes only when five broken copies of
+the RTL each end in ``RESET FAIL``, one of them with the reset of
+``axi_arvalid`` removed. Icarus takes the else branch of an ``if`` whose
+condition is X, so an X that reaches only a branch condition is not seen. Both
+targets run in CI.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` exports the netlist of a database (by default the final
+one), builds the kit's cells from the slow-corner Liberty files and the
+project's clock gate and SRAM models, and runs it in Verilator with
+``scan_en`` held at 1. Random, constant and alternating patterns are shifted
+through all 40 chains at once, and each ``scan_out`` must repeat its
+``scan_in`` delayed by the chain's length from
+``build/flow/reports/3_scan_chains.csv``, inverted when that length is odd.
+Each clock is stopped in turn while the other runs, and the stopped clock's
+chains must hold. Every scan flop of the netlist must be on a listed chain.
+``make scan-sim-broken`` reconnects one flop's scan input to a flop two places
+up its chain and passes only when exactly that chain fails. The simulation has
+no delays, so it checks connection, length, polarity and clock, not shift
+timing, which the ``shift`` mode of sign-off times. CI runs it on the placed
+netlist.
+
 Protocol models
 ---------------
 
@@ -133,4 +177,9 @@ Not covered yet
 - The bench runs at the default ``TAG_SLOTS`` only, because a bench may
   not override parameters. The other values are covered for DR3 by the
   lookup model alone.
-- Coverage of lines and branches is not yet measured.
+- The reset simulation does not model metastability. ``rst_n`` has two
+  synchronizers on ``clk`` (core and handshake gates), which can release one
+  cycle apart. If the gates open first, ``ret_ready`` and ``axi_rready`` are
+  high for a cycle while the logic behind them is still in reset. No legal
+  beat can arrive in that cycle, but a beat taken then would be dropped
+  uncounted.

@@ -50,10 +50,22 @@ if [[ $flow_status -eq 0 ]]; then
   record "early sign-off" $?
   make check-floorplan
   record "floorplan and scan targets" $?
+  echo "check: scan shift simulation of the placed netlist started"
+  make scan-sim SCAN_ODB=build/flow/3_place.odb > build/logs/scan-sim.log 2>&1
+  scan_status=$?
+  tail -3 build/logs/scan-sim.log
+  record "scan shift simulation" $scan_status
 else
   record "early sign-off" 1
   record "floorplan and scan targets" 1
+  record "scan shift simulation" 1
 fi
+
+echo "check: four-state reset simulation started"
+make reset-sim > build/logs/reset-sim.log 2>&1
+reset_status=$?
+tail -3 build/logs/reset-sim.log
+record "four-state reset simulation" $reset_status
 
 wait $function_pid
 function_status=$?

@@ -277,60 +277,77 @@ Clock tree
 Run ``make cts`` to build the trees of ``clk`` and ``hclk`` on the placed
 design. The stage runs ``flow/scripts/cts.tcl`` on ``build/flow/3_place.odb``
 and writes ``build/flow/4_cts.odb``, with its reports in
-``build/flow/reports/4_cts_*.rpt``. The global route stage still reads the
-placed database.
+``build/flow/reports/4_cts_*.rpt``.
 
 The nine SRAM clock pins are taken off ``clk`` before the tree is built,
 because the tree builder would put them on a macro tree of their own that is
-clocked well ahead of the registers. Once the tree is built, each SRAM clock
-pin is connected to the nearest leaf net of the register tree. Clock wires are
-estimated on M5, which has about a third of the resistance of the platform's
-default clock wire. The tree uses the clock buffers of the technology set-up
-(``BUFx4`` to ``BUFx16f``, LVT) with ``BUFx12f`` at the root, and no
-non-default rule, because with one the later timing repair is known to stop
-on ODB-0445 on this kit.
+clocked well ahead of the registers. Once the tree is built, each SRAM gets a
+clock buffer of its own beside its clock pin, of the same cell as its nearest
+leaf buffer and fed from the net above that leaf. Four of the vertex macros lie
+45 to 49 um from their nearest leaf, and without their own buffer they were the
+latest ``clk`` sinks (R07). Clock wires are estimated on M5, which has about a
+third of the resistance of the platform's default clock wire. The tree uses
+the clock buffers of the technology set-up (``BUFx4`` to ``BUFx16f``, LVT)
+with ``BUFx12f`` at the root, and no non-default rule, because with one the
+later timing repair is known to stop on ODB-0445 on this kit.
 
 The clock buffers are then legalized, and ``func.sdc`` is read again with
 ``clock_tree_built`` set, so that clocks are propagated and the port budgets
 count from the mean clock arrival. The mean is taken when the constraints are
 read, so the wires are estimated first. Setup is repaired, then hold with a
-margin of 5 ps, and the cells are legalized with a reach of 80 um across and
-100 um along the macros. The default reach of 27 um left 12 hold buffers in
-the channels between the macros of a pair unplaced (DPL-0036). The constraints
-are read once more before the reports.
-
-Run R07 built the trees on the placed database of run R06 in 444 s with four
-threads. Setup is reported at the slow corner and hold at the fast corner,
-both with propagated clocks and estimated wires:
-
-=============================================  ===================
-Quantity                                       Run R07
-=============================================  ===================
-Setup WNS / TNS, slow                          -16.7 ps / -18.6 ps
-Hold WNS, fast                                 +0.3 ps
-Hold buffers added                             3,764
-Setup repair                                   197 buffers, 231 cells resized
-Delay buffers balancing the clock gates        21
-``clk`` latency, slow (registers and SRAMs)    390 to 575 ps
-``clk`` latency, fast                          219 to 355 ps
-``clk`` skew, setup at slow / hold at fast     231.8 ps / -146.6 ps
-``hclk`` latency, slow                         218 to 253 ps
-``hclk`` latency, fast                         121 to 140 ps
-``hclk`` skew, setup at slow / hold at fast    83.3 ps / -43.2 ps
-Standard-cell area                             20,497 um2 (70%)
-=============================================  ===================
-
-The skew figures are those of ``report_clock_skew`` and include the clock
-uncertainty. Four of the vertex macros are 45 to 49 um from the nearest leaf
-buffer, and the latest ``clk`` arrival is at one of them (``g_attr[7]``). The
-worst hold slack before repair was -63.9 ps, at an address input of that
-macro.
+margin of 5 ps and ``scan_en`` released, so the shift paths get hold repair
+too. The cells are legalized with a reach of 80 um across and 100 um along the
+macros, because the default reach of 27 um left hold buffers in the channels
+between the macros of a pair unplaced (DPL-0036). Setup is repaired once more
+after legalization and the few cells that this moves are legalized again. The
+constraints are read once more before the reports.
 
 The tree builder puts every clock pin that is not a register on its macro
 tree, so the clock gates of the tag entries and of assembly are clocked early
-and balanced only by the delay buffers. Before repair the worst setup path
-ended at the enable of an assembly clock gate (-188 ps), and repair met it.
+(about 320 ps, against 390 to 550 ps at the registers) and balanced by delay
+buffers. Gated and free branches are balanced only coarsely, which shows as the
+spread of register latencies below.
 
-Setup was met (+0.03 ps) when repair finished. After the final legalization
-and a new reading of the constraints, two input paths miss: ``ret_data[377]`` into ``u_return.beat_data`` by 16.7 ps and
-``disp_ready`` by 1.9 ps. They are not repaired in this run.
+============================================  ==============  ==============
+Quantity                                      R07             R09
+============================================  ==============  ==============
+Setup WNS, slow                               -16.7 ps        +1.9 ps
+Hold WNS, fast                                +0.3 ps         -2.7 ps
+Hold buffers added                            3,764           3,838
+``clk`` register latency, slow                390 to 575 ps   392 to 553 ps
+``clk`` skew, ``report_clock_skew`` setup     231.8 ps        213.2 ps
+Standard-cell area                            20,497 um2      20,916 um2
+Run time, four threads                        444 s           589 s
+============================================  ==============  ==============
+
+The skew figure of ``report_clock_skew`` includes the clock uncertainty. R09's
+hold miss of 2.7 ps at the tree is left to the repair at global route.
+
+Routing and final views
+-----------------------
+
+``make groute`` reads the clock tree database, routes signals on M2 to M7 and
+clocks on M4 to M7 with the adjustments above, and repairs slew,
+capacitance, setup and hold on the routed estimate. Each repair is followed by
+legalization and an incremental reroute of the nets that moved. ``scan_en`` is
+released for the hold repair, as in the clock tree stage. The stage checks
+antennas by the technology LEF's rules, which for this kit have none, and
+writes ``build/flow/4_groute.odb``.
+
+``make route`` routes the wires in detail along the global route, on M2 to
+M7 and with the M7 corridor still an obstruction, at eight threads. The
+number is pinned, so a run repeats exactly. Macro outputs that nothing reads
+are disconnected first, so the router looks for no access to them (the
+primitive store leaves ``rd_out[5:0]`` unread). Filler cells then fill every
+empty site. Decap cells are not used after routing, because they can break the
+spacing to the wires.
+
+``make final`` writes the final database, DEF and netlist to
+``build/flow/final``, extracts the wires with the platform's OpenRCX rules and
+reports timing on them, and streams ``helicon_grf.gds`` with KLayout. The
+stream reads the DEF with the platform's layer map and absolute LEF paths,
+takes every cell's layout from the kit's GDS, and stops on any cell without a
+layout but the SRAM macros, which the kit ships as abstracts only.
+
+Helicon-GRF is one flat block, so its sign-off timing is the flat timing of
+the whole design, and no timing model of a part of it is used.

@@ -113,6 +113,12 @@ $(FLOW_FINAL)/helicon_grf.gds: $(FLOW_STAMPS)/final.sha
 		-rd top=helicon_grf -rd empty='fakeram.*' -rd out=$@.new 2>&1 | tee $(FLOW_LOGS)/gds.log
 	mv $@.new $@
 
+# Picture of the final layout
+.PHONY: layout-image
+layout-image: $(FLOW_FINAL)/helicon_grf.gds
+	klayout -zz -r flow/scripts/layout_image.py -rd gds=$< \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(FLOW_BUILD)/reports/6_final_layout.png
+
 # Checks of the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -326,7 +326,10 @@ hold miss of 2.7 ps at the tree is left to the repair at global route.
 Routing and final views
 -----------------------
 
-``make groute`` reads the clock tree database, routes signals on M2 to M7 and
+``make groute`` reads the clock tree database and first disconnects macro
+outputs that nothing reads (the primitive store leaves ``rd_out[5:0]``
+unread), so the detailed router looks for no access to them and the routed
+database keeps the same netlist as the global route. It routes signals on M2 to M7 and
 clocks on M4 to M7 with the adjustments above, and repairs slew,
 capacitance, setup and hold on the routed estimate. Each repair is followed by
 legalization and an incremental reroute of the nets that moved. ``scan_en`` is
@@ -336,9 +339,7 @@ writes ``build/flow/4_groute.odb``.
 
 ``make route`` routes the wires in detail along the global route, on M2 to
 M7 and with the M7 corridor still an obstruction, at eight threads. The
-number is pinned, so a run repeats exactly. Macro outputs that nothing reads
-are disconnected first, so the router looks for no access to them (the
-primitive store leaves ``rd_out[5:0]`` unread). Filler cells then fill every
+number is pinned, so a run repeats exactly. Filler cells then fill every
 empty site. Decap cells are not used after routing, because they can break the
 spacing to the wires.
 

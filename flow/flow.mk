@@ -110,8 +110,8 @@ $(FLOW_FINAL)/helicon_grf.gds: $(FLOW_STAMPS)/final.sha
 		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(FLOW_FINAL)/helicon_grf.def \
 		-rd lefs="$$(sed -n 's/^set tech(lefs) {\(.*\)}$$/\1/p' $(FLOW_TECH))" \
 		-rd gds="$(FLOW_CELL_GDS)" \
-		-rd top=helicon_grf -rd empty='fakeram.*' -rd out=$@.new 2>&1 | tee $(FLOW_LOGS)/gds.log
-	mv $@.new $@
+		-rd top=helicon_grf -rd empty='fakeram.*' -rd out=$(FLOW_FINAL)/helicon_grf.tmp.gds 2>&1 | tee $(FLOW_LOGS)/gds.log
+	mv $(FLOW_FINAL)/helicon_grf.tmp.gds $@
 
 # Picture of the final layout
 .PHONY: layout-image

@@ -13,6 +13,22 @@ set block [ord::get_db_block]
 set report_dir $flow_build/reports
 file mkdir $report_dir
 
+# Disconnect macro outputs that nothing reads, so the detailed router looks for no access to them.
+# This is done before the global route, so the routed database holds the same netlist as this one.
+# The primitive store leaves rd_out[5:0] unread.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            puts "groute: [$inst getName]/[[$iterm getMTerm] getName] is unread and is disconnected"
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # Route signals on M2 to M7 and clocks on M4 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 

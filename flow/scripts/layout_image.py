@@ -9,6 +9,15 @@ view = pya.LayoutView()
 view.load_layout(gds, True)  # noqa: F821
 view.load_layer_props(layers)  # noqa: F821
 view.max_hier()
+
+# Show the routing layers M2 to M9 alone, since the cell outlines and boundary layers hide the wiring
+shown = {20, 30, 40, 50, 60, 70, 80, 90}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source_layer in shown and properties.source_datatype == 0
+    view.set_layer_properties(layer, properties)
+    layer.next()
 view.zoom_fit()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")

@@ -9,22 +9,6 @@ file mkdir $report_dir
 # Route at eight threads, pinned so that runs repeat exactly
 set_thread_count 8
 
-# Disconnect macro outputs that nothing reads, so the router looks for no access to them.
-# The primitive store's rd_out[5:0] are unread, and rd_out[0], at the turned macro's corner, has no access point (DRT-0073).
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            puts "route: [$inst getName]/[[$iterm getMTerm] getName] is unread and is disconnected"
-            $iterm disconnect
-            odb::dbNet_destroy $net
-        }
-    }
-}
-
 # Route signals and clocks on M2 to M7 along the global route's guides
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1

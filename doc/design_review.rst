@@ -214,6 +214,17 @@ architecture of fetch.
      - ``TAG_SLOTS`` is 6, the nearest, and the die is derived from the
        synthesis at 6. The plan records the measured counts.
      - Run R01 and the utilization check of the placed design
+   * - SP4
+     - The floorplan laid the primitive store on its side below the vertex
+       row with its pins facing north. Its pins are 24 nm squares on M4 at
+       the macro's edge, and M4 runs east to west, so the detailed router
+       found no access to them (DRT-0073).
+     - High
+     - The primitive store stands upright on the south edge with its pins
+       facing west, under the standard SRAM grid. Its rows moved to bits
+       31:6 before the cause was found, and that change is kept.
+     - Run R08 (the stop) and R09 (routed with 0 violations); the floorplan
+       check requires the pins to face west
 
 Findings of the model checker
 -----------------------------

@@ -92,8 +92,19 @@ RTL timing changes that decided nothing on its own.
      - 0
      -
      - 6,991
+   * - `R09 <r09_first_gds.html>`__
+     - 4d7eaee, flow of f6d442a
+     - GDS and whole sign-off
+     - -28.0 (placed), +1.9 (tree), -17.3 (routed), -105.8 (extracted)
+     - -0.34, 0, -0.12, -4.97
+     - -2.7, +4.5, -7.6
+     - 0
+     - 0
+     - 6,991
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.
 
-DRC is not counted before detailed routing, which has not been run yet.
+DRC is counted as the router's violations after detailed routing. Flow
+tables made from a run are in ``runs/tables/``, and the whole sign-off runs
+are in `Sign-off <signoff.html>`__.

@@ -4,22 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/logs
-passed=0
-failed=0
-failures=()
-
-# Record one named result
-record() {
-  local name="$1" status="$2"
-  if [[ $status -eq 0 ]]; then
-    passed=$((passed + 1))
-    echo "check: $name passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "check: $name FAILED"
-  fi
-}
+result_prefix=check
+source scripts/results.sh
 
 # Judge a sign-off run by its verdict line as well as its exit code
 signoff_run() {

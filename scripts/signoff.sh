@@ -4,22 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/logs
-passed=0
-failed=0
-failures=()
-
-# Record one named result
-record() {
-  local name="$1" status="$2"
-  if [[ $status -eq 0 ]]; then
-    passed=$((passed + 1))
-    echo "signoff: $name passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "signoff: $name FAILED"
-  fi
-}
+result_prefix=signoff
+source scripts/results.sh
 
 # Build the level to GDS
 echo "signoff: flow to GDS started"

@@ -5,8 +5,8 @@ Helicon-GRF is placed flat in a rectangle 1.5 times as wide as it is tall. The
 eight vertex store macros stand in a row along the north edge as four facing
 pairs, and the logic fills a band below them. The return data enters from the
 north above the channels between the macros of each pair, and the 1,024-bit
-read leaves from the east edge. The primitive store lies on its side in the
-south-east corner of the band, next to assembly.
+read leaves from the east edge. The primitive store stands upright on the
+south edge under the fourth pair, 20 um in from the east, next to assembly.
 
 The flow builds the floorplan in three OpenROAD sessions, each of which writes
 a database to ``build/flow``:
@@ -73,7 +73,7 @@ attribute 0 to 3     MY      25.11, 72.55,        east, into channel 0 to 3
 attribute 4 to 7     R0      51.83, 99.27,        west, into channel 0 to 3
                              146.71, 194.15
                              (y = 56.11)
-primitive store      R270    168.87, 1.08         north, into the band
+primitive store      R0      182.51, 1.10         west, into the band
 ===================  ======  ===================  ==========================
 
 ``place_macro`` snaps a macro to the M4 pitch, so the row is rounded down to
@@ -92,8 +92,8 @@ Pins                              Edge   Layer  Span
 ``ret_beat``, ``ret_handle``
 ``setup_data``, attributes        east   M6     beside the macro row
 2, 3, 6 and 7
-``setup_data``, attributes        east   M4     beside the band, above the
-0, 1, 4 and 5, and the framing                  primitive store
+``setup_data``, attributes        east   M4     beside the band, from the
+0, 1, 4 and 5, and the framing                  south edge to the row
 ``axi_*``                         south  M5     middle half of the edge
 ``ahb_*``, clocks, resets,        west   M4     whole edge
 ``scan_*``
@@ -127,8 +127,7 @@ Layer      Width (um)  Pitch (um)  Use
 M1, M2     0.018       0.54        rails on every row
 M9         0.8         5.292       VDD and VSS straps over the whole die
 M8         0.8         4.8         straps over the macros only
-M5         0.12        4.32        straps over the vertex macros
-M6         0.288       2.496       straps over the primitive store
+M5         0.12        4.32        straps over every macro
 =========  ==========  ==========  ===========================================
 
 Each rail is joined to every M9 strap that crosses it by a stack of single
@@ -141,9 +140,10 @@ used only over the macros.
 
 The vertex macros have their supply pins on M4 as horizontal bars. Vertical
 M5 straps cross them, and a single-cut stack takes each M5 strap to the M8
-straps above, which the M9 straps cross. The primitive store lies on its side,
-so its pins run upright and take horizontal M6 straps instead, stacked to M9.
-The M8 to M9 cuts are 0.114 um apart, as wider arrays break the cut spacing
+straps above, which the M9 straps cross. The primitive store stands upright
+like the vertex macros and uses the same macro grid. It must never be turned,
+because its signal pins are 24 nm squares on M4 at its edge, which the router
+can reach only along M4 (design review SP4). The M8 to M9 cuts are 0.114 um apart, as wider arrays break the cut spacing
 rule.
 
 The M9 straps are the block's supply pins. For static IR drop the sign-off

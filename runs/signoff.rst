@@ -60,5 +60,10 @@ die that the command draws, so the result covers 20% of the area. The
 command's notes say that power leaves out glitches and that paths through the
 SRAMs use typical views.
 
-A second whole run with the rewritten pending list was started on the same
-build. Its verdict is given in the README once it has been read.
+A second whole run on the same build, with the rewritten pending list and
+its own output folder, ended::
+
+    SIGNOFF OPEN helicon_grf (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In it the ``record`` check compared its figures with ``runs/signoff.csv`` and
+passed, and ``antenna`` was not applicable, since the kit has no antenna rules.

@@ -25,11 +25,11 @@ writes the GDS under a temporary name that KLayout accepts (R09's was streamed
 by hand with that command) and disconnects unread macro outputs in the global
 route stage instead of the route stage. The function figures come from
 the sign-off command's function checks on the same RTL. The block has been
-taken from RTL to GDS once and is **not signed off**: the whole run
-of R09 ended SIGNOFF FAIL, because it still judged the previous pending list,
-whose rows named checks that now pass. Four checks fail on their own items
-(slack, electrical, clocks and ir), and each is listed with its figure in the
-rewritten `signoff/pending`.
+taken from RTL to GDS once and is **not signed off**: a second whole
+run on R09's build, with the pending list rewritten from the first, ends
+`SIGNOFF OPEN helicon_grf (not signed off): 25 passed; open: ir, slack, clocks,
+electrical`. Each of the four open checks is listed with its figure in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|

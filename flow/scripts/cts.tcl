@@ -37,6 +37,61 @@ if {[llength $sram_clock_pins] != 9} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tech(clock_buffers) -apply_ndr none \
     -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 20
 
+# Put a buffer of its own beside each clock port, driving the port's loads, so that the port's driving cell
+# sees one short wire. In run R11 the clk port drove the root buffers of both trees over 49 fF, and their
+# inputs saw 465 ps of slew at the slow corner against the limit of 320.
+set dbu [$block getDbUnitsPerMicron]
+foreach port_name {clk hclk} {
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_port_$port_name"]
+    set buffered_net [odb::dbNet_create $block "clknet_port_$port_name"]
+    $buffered_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered_net
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s drives %d loads through its own buffer at (%.1f, %.1f)" $port_name [llength $loads] \
+        [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+}
+
+# Clock the enables of the setup output register's clock gates later, by a delay buffer before each gate.
+# The tree builder balances the gated registers against the free ones, so each gate's clock pin arrives a
+# gated branch earlier than the mean, and in run R11 the paths from the setup_ready port to the gate enables
+# missed by up to 74 ps with the gates clocked 158 ps before the mean. The gated registers drive only the
+# setup_data ports, which had 96 ps to spare, so the delay that they take on is covered there.
+set delayed_gates 0
+foreach inst [$block getInsts] {
+    if {![string match "u_assembly.g_setup*u_gate.u_icg" [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set gate_net [$clock_pin getNet]
+    set previous $gate_net
+    foreach stage {0 1} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+            "clkbuf_gate_${delayed_gates}_$stage"]
+        set delayed_net [odb::dbNet_create $block "clknet_gate_${delayed_gates}_$stage"]
+        $delayed_net setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $delayed_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set previous $delayed_net
+    }
+    $clock_pin disconnect
+    $clock_pin connect $previous
+    incr delayed_gates
+}
+puts "cts: $delayed_gates setup output clock gates clocked through two delay buffers"
+if {$delayed_gates != 16} {
+    error "cts: expected 16 setup output clock gates"
+}
+
 # Hang each SRAM on the nearest leaf net of the register tree of clk
 set leaf_drivers {}
 foreach net [$block getNets] {
@@ -169,6 +224,23 @@ read_sdc flow/constraints/func.sdc
 # The scan enable is released for hold repair, so that the shift paths along the chains are repaired too.
 source flow/tables/guard_bands.tcl
 repair_timing -setup -setup_margin $guard_band(cts) -max_iterations 1000
+# Keep hold buffers off the setup_ready port's own nets, so that they go on the branches that need them.
+# In run R11 two hold buffers for the output register's valid and triangle count sat ahead of the fork to
+# the clock-gate enables and the vertex address, and took 61 ps of those paths' 74 ps miss.
+set port_nets [list [[$block findBTerm setup_ready] getNet]]
+foreach iterm [[lindex $port_nets 0] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend port_nets [$output getNet]
+            }
+        }
+    }
+}
+foreach net $port_nets {
+    $net setDoNotTouch 1
+}
+puts "cts: [llength $port_nets] setup_ready nets kept free of hold buffers: [lmap net $port_nets {$net getName}]"
 set cells_before_hold [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5

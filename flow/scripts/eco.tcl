@@ -12,10 +12,12 @@ set_thread_count 8
 set_dont_use $tech(dont_use)
 source $tech(set_rc)
 
-# Margins of the repair, in ps, above the extracted slack that the sign-off command reads
+# Margins of the repair above the extracted figures that the sign-off command reads: setup and hold in ps, slew in percent
 set setup_margin 20
 set hold_margin 10
-set slew_margin 5
+# Slew is repaired 15% inside the limit: with 5%, run R11 left 12 data pins up to 10% over the limit in sign-off's
+# own extraction, which reads longer wires than this stage's.
+set slew_margin 15
 
 # Time on the routed wires, extracted in a session of their own, one SPEF for each corner
 proc time_on {spef} {

@@ -47,11 +47,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 # Lay an M8 strap over every rail of the die, on the rail's own net, and tie it to each M9 strap it crosses.
 # The first row is R0, so the VDD rails lie an odd number of rows above the core edge.
 # Straps 0.23 um wide on rails 0.27 um apart keep the 0.04 um M8 spacing, and every stack lands in its own strap.
+# Each crossing gets one V8 cut at its centre, where the rail's stack puts its own, so that the two coincide.
+# Run R11 tied the straps with arrays at a 0.114 um cut pitch, whose cuts stood beside the stacks' and broke
+# the 57 nm V8 spacing 30,327 times in the drawn windows.
 set mesh_width 0.23
 define_pdn_grid -name mesh
 add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing [expr {$row_height - $mesh_width}] \
     -pitch [expr {2 * $row_height}] -offset $row_height -starts_with POWER
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -max_columns 1
 
 # Strap the SRAM supply pins on M4 to the mesh through vertical M5 straps.
 # The primitive store has twice the straps of a vertex macro for its width, since it lies outside the corridor.

@@ -20,6 +20,9 @@ all: place
 # Reference model cases
 -include tests/cases.mk
 
+# Formal proofs, outside CI
+-include tests/formal/formal.mk
+
 # Scan shift and four-state reset simulations
 -include scripts/scan_sim/scan_sim.mk
 -include tb/reset/reset.mk

@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=directed",
       "+test=stalls",
-      "+test=registers"
+      "+test=registers",
+      "+test=hit_batches"
     ]
   },
   "spec": "doc/plan.rst",

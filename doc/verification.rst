@@ -76,6 +76,11 @@ not show a cycle lost in the vertex reads.
    * - ``test=registers``
      - Register map, START while busy, LIST_BASE during a walk, a counter
        written while the core counts
+   * - ``test=hit_batches``
+     - The starve case with L2 at 200 cycles, timing each draw's last
+       batch from the R beat of its last index to setup, so that a batch
+       of hits that commits with its row still in the write buffer shows
+       a cycle early (DR10)
 
 Assembly asserts that a batch retires only as its last vertex is loaded
 into the output register. That assertion, not the bench's data check, is
@@ -84,14 +89,14 @@ that retires at the last vertex read stops on it in ``test=stalls``, but
 passes every data check, because the freed ring slot is not handed out
 again within a hold.
 
-The runs take about 4 seconds of simulation together. You run them with
+The runs take about 3 seconds of simulation together. You run them with
 ``signoff run signoff/helicon_grf.toml --only design,bench``.
 
 Coverage
 --------
 
 The sign-off command's coverage check measures the lines and branches of the
-RTL that all ten bench runs reach together, and CI runs it on every landing
+RTL that all eleven bench runs reach together, and CI runs it on every landing
 (``make check``). The whole sign-off run on R11, with the checks added for the
 second review, measured 98.4% of lines and 99.0% of branches, against 90% for
 each. What was not reached is listed in
@@ -102,8 +107,9 @@ Mutants
 
 The sign-off command draws mutants from the RTL as Yosys reads it and
 requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
-drawn in control logic. On the current RTL the bench catches 28 of 30
-over all modules and 20 of 20 in control logic. Two further mutants were
+drawn in control logic. On the current RTL the bench catches 29 of 30
+over all modules and 20 of 20 in control logic (the function checks of
+``make signoff-function`` with ``test=hit_batches`` added). Two further mutants were
 proved equivalent, and one was set aside without proof by the check's rule
 for RAM pins and scan mode.
 
@@ -115,28 +121,49 @@ read of the second vertex. The vertex out of the macros was discarded and
 read again, and it reached setup one cycle late with the right data. The
 exact latency check above catches it in eight of the ten runs.
 
-Two mutants survive.
+Two mutants survived the bench before ``test=hit_batches`` was added. The
+first is now caught and the second is proved equivalent.
 
 The first inverts the constant that marks a primitive region as pending
-while one of its rows waits in the two-row write buffer, so a batch could
-commit with its last row still buffered (DR10). A row waits in the buffer
-only when an assembly read and a builder write meet in one cycle, and it
-leaves in the next cycle without a read. Assembly reads at most one
-primitive row per three cycles, so the buffered row has always left before
-a later batch can be read. A search of 310 bench runs with setup
-back-pressure and shifted L2 delays did not reach it. This is reasoning from
-the cycle rules and not a proof, because the specification does not bound
-how often reads are reissued while ``setup_ready`` is low.
+while one of its rows waits in the write buffer, so a batch can commit with
+its last row still buffered (DR10). Every row spends at least one cycle in
+the buffer and leaves in the first cycle without a read. Only a batch of hits
+alone can be complete in that cycle, because a batch with new vertices still
+waits for its returns. A bounded model check with SymbiYosys showed the
+difference. The model held commit, assembly and the primitive store as
+written against a copy with the mutated store. The builder, dispatch and
+return signals were free inputs, constrained to the builder's order: rows
+and closes at most once in three cycles, rows only for the open batch, the
+last row no later than its close, a header only after the close and writes
+only after the header. At step 7 the mutant had committed a one-triangle
+batch of hits while its row was in the buffer, a cycle early, and its first
+vertex reached setup a cycle early with the same data.
+
+``test=hit_batches`` turns that sequence into a bench run. It walks the
+starve case with L2 at 200 cycles and setup always ready. For every draw it
+counts the edges from the R handshake that carries the draw's last index to
+the first vertex of the draw's last batch, less the index's lane in the beat,
+and requires at least 11 (beat register, lookup, decision, encode register,
+write buffer, commit, row read and four cycles to setup), with at least one
+draw at exactly 11. The RTL passes with 4 of 12 draws at 11. A copy of the
+RTL with the mutated constant brings draws 2, 5, 7 and 9 to 10 and fails.
+Whether the mutant can also make assembly read a buffered row was not
+settled: a 40-cycle check failed only on a sequence that the builder's
+region limit prevents, and it was not run again with that limit.
 
 The second ties bit 2 of fetch's push count to 0 in the index queue's
 compare with 1, which marks lane 0 of an index beat as the end of its draw.
-The two compares differ only for a count of 5. Fetch takes at most four
-indices from each read (interface specification, section Performance), and
-the count is 0 in a cycle without an index beat, so the count runs from 0
-to 4. A count of 4 has bit 2 set but bit 0 clear and fails both compares.
-No port-level sequence can therefore change an output, and no test was
-added. The mutant check did not prove the mutant equivalent. This is
-reasoning from the specification and the fetch logic, not a proof.
+The two compares differ only for a count of 5. ``make formal`` proves by
+k-induction (SymbiYosys with Yices, depth 4) that fetch's push count never
+exceeds 4, nor does the count held in any read descriptor or in the beat
+register, and that the two compares agree for every reachable count. Every
+fetch input is free, and the only assumption is that reset is asserted in
+the first cycle. The index queue takes the count straight from fetch, so the
+mutant is equivalent. ``make formal-broken`` runs the proof again with a
+bound of 3 and against a copy of fetch that lets a read take five indices,
+and passes only because both runs fail. The proof is not part of CI, and the
+sign-off command's mutant check, which has no such proof, still counts the
+mutant as surviving.
 
 Reset simulation
 ----------------

@@ -858,6 +858,9 @@ module helicon_grf_tb;
     walk("boundaries", 30000);
   endtask
 
+  // Batches held back with their slots taken, each sent an early return beat
+  localparam int HELD_BATCHES = 7;
+
   task automatic test_errors();
     logic [31:0] data;
     bit error;
@@ -894,8 +897,6 @@ module helicon_grf_tb;
   // so with every dispatched batch retired the next seven hold their slots. Each
   // beat meets every acceptance rule but the header one. Its data belongs to no vertex, so
   // a wrong write shows at setup, as the real beat 0 of entry 0 is then dropped instead.
-  localparam int HELD_BATCHES = 7;
-
   task automatic early_slot_beats(input int first_packet);
     int slot;
     longint limit;
@@ -1009,6 +1010,100 @@ module helicon_grf_tb;
     u_sink.long_hold = 0;
   endtask
 
+  // Edges from the handshake of the R beat that carries a draw's last index to the edge that
+  // takes the first vertex of the draw's last batch, less the index's lane in the beat. A
+  // batch of hits alone commits once its last row has left the primitive store's write
+  // buffer, so the count is at least 11: beat register, lookup, decision, encode register,
+  // write buffer, commit, row read, and the four cycles from the row read to setup.
+  localparam int HIT_BATCH_LATENCY = 11;
+
+  bit          read_watch = 0;
+  longint      watch_cycle = 0;
+  logic [39:0] issued_address [$];
+  logic [39:0] returned_address [$];
+  longint      returned_cycle [$];
+  longint      setup_cycle [$];
+
+  // Record R beats by address and every setup handshake
+  always @(posedge clk) begin
+    watch_cycle++;
+    if (read_watch) begin
+      if (axi_rvalid && axi_rready && issued_address.size() > 0) begin
+        returned_address.push_back(issued_address.pop_front());
+        returned_cycle.push_back(watch_cycle);
+      end
+      if (axi_arvalid && axi_arready) issued_address.push_back(axi_araddr);
+      if (setup_valid && setup_ready) setup_cycle.push_back(watch_cycle);
+    end
+  end
+
+  task automatic test_hit_batches();
+    logic [39:0]  list_base;
+    logic [127:0] record;
+    logic [39:0]  first_address;
+    logic [39:0]  last_address;
+    logic [39:0]  lane_base;
+    int           size;
+    int           kept;
+    int           lane;
+    int           triangles;
+    int           beat;
+    longint       beat_cycle;
+    int           latency;
+    int           exact;
+    int           draws;
+
+    // Starve the builder so that assembly is idle when a draw's last index arrives (DR10)
+    ports_open();
+    u_l2.latency = 200;
+    issued_address.delete();
+    returned_address.delete();
+    returned_cycle.delete();
+    setup_cycle.delete();
+    read_watch = 1;
+    walk("starve", 60000);
+    read_watch = 0;
+
+    // Walk the draw records as fetch does
+    list_base = {info[1][7:0], info[0][31:4], 4'd0};
+    triangles = 0;
+    exact = 0;
+    draws = 0;
+    for (int number = 0; number < 64; number++) begin
+      record = u_l2.memory[16'(list_base[19:4] + 16'(number))];
+      size = record[72] ? 4 : 2;
+      kept = int'(record[71:48]) - int'(record[71:48]) % 3;
+      if (kept > 0) begin
+        triangles += kept / 3;
+        first_address = record[39:0];
+        last_address = first_address + 40'(size * (kept - 1));
+        lane_base = last_address & ~40'(4 * size - 1);
+        lane = int'((last_address - (first_address > lane_base ? first_address : lane_base)) / 40'(size));
+
+        // Find the last read of the word that holds the last index
+        beat_cycle = -1;
+        foreach (returned_address[read])
+          if (returned_address[read] == {last_address[39:4], 4'd0}) beat_cycle = returned_cycle[read];
+        beat = 3 * triangles - 3;
+        while (beat > 0 && !u_sink.batch_end(beat - 1)) beat -= 3;
+        if (beat_cycle < 0 || beat >= setup_cycle.size()) begin
+          fail($sformatf("draw %0d: no R beat or setup beat recorded for its last batch", number));
+        end else begin
+          draws++;
+          latency = int'(setup_cycle[beat] - beat_cycle) - lane;
+          if (latency == HIT_BATCH_LATENCY) exact++;
+          if (latency < HIT_BATCH_LATENCY)
+            fail($sformatf("draw %0d: last batch at setup %0d edges after its last index (lane %0d), at least %0d expected",
+                           number, latency + lane, lane, HIT_BATCH_LATENCY + lane));
+        end
+      end
+      if (record[74]) break;
+    end
+    $display("hit batches: %0d draws checked, %0d at the shortest latency of %0d edges", draws, exact,
+             HIT_BATCH_LATENCY);
+    if (exact == 0) fail("no draw ended with a batch of hits alone at the shortest latency");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] hits_written;
@@ -1112,6 +1207,7 @@ module helicon_grf_tb;
     else if (test == "directed") test_directed();
     else if (test == "stalls") test_stalls();
     else if (test == "registers") test_registers();
+    else if (test == "hit_batches") test_hit_batches();
     else fail($sformatf("unknown test %s", test));
     repeat (20) @(posedge clk);
     finish();

@@ -13,6 +13,8 @@ FLOW_FLAVOURS ?= RVT LVT
 OPENROAD := openroad -threads 4 -no_init -exit
 TIMED     = /usr/bin/time -f '$(1): %e s, peak %M KB' -a -o $(FLOW_LOGS)/runtime.txt
 
+# Synthesis reads only the file list of the design description, whose names and contents the synth stamp
+# holds, so a change to its bench or sign-off fields does not synthesize again.
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SESSION_FILES := flow/scripts/session.tcl flow/constraints/func.sdc $(FLOW_TECH) flow/tech/layer_rc.tcl
 
@@ -38,7 +40,7 @@ $(FLOW_STAMPS)/$(1).sha: FORCE $(2)
 endef
 
 $(eval $(call content_stamp,tech,flow/tech/make_tech.py flow/tech/layer_rc.tcl flow/config.mk,$(FLOW_FLAVOURS)))
-$(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(SESSION_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/tables/guard_bands.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/cts.tcl flow/tables/guard_bands.tcl))

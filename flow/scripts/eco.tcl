@@ -136,7 +136,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route again when the router stops on a pin without an access point (DRT-1231), which old wires next to a
-# moved or new cell can cause on nets that were not touched. The wires of that cell's nets are removed first.
+# moved or new cell can cause on nets that were not touched. The wires of that pin's own net are removed first.
+# Only that net is taken up, and never a clock net: in run R12 removing every net of the cell rerouted two
+# leaf nets of the tree, and the skew that this added left hold at -36 ps and setup 29 ps worse.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -147,17 +149,21 @@ for {set attempt 1} {1} {incr attempt} {
         error "eco: detailed route failed: $message"
     }
     foreach {match pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for pin $pin"
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm $pin]
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: no connected pin $pin"
         }
-        puts "eco: $pin has no access point, so the wires of [$inst getName] are removed and the route is run again"
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            error "eco: clock pin $pin has no access point"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: $pin has no access point, so the wires of [$net getName] are removed and the route is run again"
     }
 }
 check_antennas -report_file $report_dir/5_eco_antenna.rpt

@@ -62,6 +62,15 @@ repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_hold.rpt
+
+# Repair the setup that the hold buffers' legalization lost, keeping every buffer.
+# In run R12 the stage's 2,272 hold buffers pushed input buffers and repair buffers in the channels up to
+# 23 um along their rows, and setup went from -27.6 ps after its repair to -183.6 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $guard_band(groute) -max_iterations 300 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_final.rpt
 check_placement -verbose
 

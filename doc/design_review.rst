@@ -264,15 +264,17 @@ test, an assertion or a check of the flow, which was run before any change.
      - The plan shows the M7 corridor as an obstruction in the LEF
        abstract, which keeps the chip's L2 bus out of the tracks reserved
        for it, while the rest of M7 is left open to the chip router.
-     - Held; found before as SP2; still open on R11
+     - Held; found before as SP2; fixed
      - The database keeps the corridor as a routing obstruction for the
        block's own signals. The abstract obstructs M7 outside the corridor
        and, inside it, only the block's own supply metal.
      - ``make abstract-check``, which fails on an abstract with the
-       corridor obstructed. It passes on R10's routed database and R11's
-       floorplan but fails on R11's final database, where 3 of the grid's
-       13,008 M7 shapes in the corridor are not obstructed. That miss is
-       open
+       corridor obstructed, with M7 left open outside it or with one of
+       the grid's pads missing (``make abstract-check-broken``). It passes
+       on the final databases of R11 and R12, with all 13,008 M7 shapes in
+       the corridor obstructed and 1,120 tracks free. An earlier record of
+       3 unobstructed shapes on R11 could not be reproduced, and its log was
+       not kept
    * - RV3
      - Two outstanding reads of 16 indices and a 32-entry queue cannot hold
        one index per cycle at a 24-cycle round trip.

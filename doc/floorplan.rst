@@ -142,8 +142,9 @@ straps wider than 1.0 um.
 M8 carries a strap of 0.23 um over every rail of the die, the macros
 included, on the rail's own net. Rails lie 0.27 um apart, so neighbouring
 straps keep the 0.04 um M8 spacing, and the stack of each rail lands inside
-its own strap. The M8 straps are tied to every M9 strap that they cross and
-form the lateral mesh between the M9 straps. Without it, only the M9 straps
+its own strap. The M8 straps are tied to every M9 strap that they cross by one
+cut at the centre of the crossing, where the rail's own stack puts its V8
+cut, so the two coincide. They form the lateral mesh between the M9 straps. Without it, only the M9 straps
 fed at the bumps carried current straight down, and a macro whose own M8
 straps met no fed strap drew its current along unfed straps and the rails.
 Run R09 measured 36% of drop there.
@@ -158,8 +159,15 @@ did. The blocks are removed once the grid is built. The primitive store
 stands upright like the vertex macros, with M5 straps at half their pitch,
 since it lies outside the corridor. It must never be turned, because its
 signal pins are 24 nm squares on M4 at its edge, which the router can reach
-only along M4 (design review SP4). The M8 to M9 cuts are 0.114 um apart, as
-wider arrays break the cut spacing rule.
+only along M4 (design review SP4).
+
+Run R11 tied M8 to M9 by arrays of cuts 0.114 um apart. Their cuts stood
+beside the V8 cut of each rail's stack, and the deck found 30,327 V8 spacing
+errors (57 nm) in the windows that it drew. On grid-only windows of the same
+floorplan the kit's deck found 2,224 such errors in a 30 um square, and none
+with the single centred cut. A PSM estimate at the sign-off feed points put
+the worst drop at 1.75% (VDD) and 1.54% (VSS) with the single cut, against
+1.31% and 1.14% with the arrays, both below the 3% limit.
 
 The M9 straps are the block's supply pins. For static IR drop the sign-off
 configuration feeds each rail at 15 points on M9, 40 um apart around the die
@@ -332,11 +340,33 @@ between the macros of a pair unplaced (DPL-0036). Setup is repaired once more
 after legalization and the few cells that this moves are legalized again. The
 constraints are read once more before the reports.
 
+Each clock port drives a ``BUFx16f`` of its own, placed at the port, which
+then drives the port's loads. In R11 the ``clk`` port drove the roots of both
+trees over 49 fF of wire from the die's north-west corner, and the driving
+cell of the constraints gave their inputs 465 ps of slew at the slow corner,
+against the 320 ps limit.
+
 The tree builder puts every clock pin that is not a register on its macro
 tree, so the clock gates of the tag entries and of assembly are clocked early
 (about 320 ps, against 390 to 550 ps at the registers) and balanced by delay
 buffers. Gated and free branches are balanced only coarsely, which shows as the
-spread of register latencies below.
+spread of register latencies below. The 16 gates of the setup output
+register take their enable from the ``setup_ready`` port within the cycle,
+and a gate clocked a whole gated branch ahead of the mean leaves that path
+less than its port budget (R11 missed by up to 74 ps with the gates 158 ps
+early). Each of these gates is therefore clocked through two ``BUFx4``
+buffers, about 40 ps at the slow corner. Their registers drive only the
+``setup_data`` ports, which had 96 ps to spare in R11, and take the same delay.
+Those registers are port registers, however, and sign-off requires every
+port register within 55.6 ps of the mean arrival. In R12 they stood 125 ps
+after it at the slow corner, so the clock check failed, and the delay
+buffers have to come out again.
+
+Hold buffers are kept off the ``setup_ready`` port net and the net of its
+input buffer, which the stage marks as don't-touch before hold repair. In R11
+two hold buffers for the output valid and triangle count registers stood
+ahead of the fork to the gate enables and the vertex address, and took 61 ps
+of those paths. Hold repair now buffers only the branches that need it.
 
 ============================================  ==============  ==============  ==============
 Quantity                                      R07             R09             R11
@@ -384,7 +414,7 @@ wires. A first session extracts ``5_route.odb`` with the platform's OpenRCX
 rules. Extraction runs alone because it drops the router's patches from the
 database that it reads. A second session times on that SPEF at both corners,
 removes the fill and starts an incremental global route. It then repairs
-slew with a 5 ps margin, setup to a 20 ps margin by sizing and threshold
+slew to 15% inside the limit, setup to a 20 ps margin by sizing and threshold
 swaps only, and hold with 10 ps, the last with ``scan_en`` free. Setup repair
 that adds or splits nets is left out, because those nets have no wires until
 they are routed, and a split that looked better without them came out 260 ps

@@ -97,9 +97,8 @@ Coverage
 
 The sign-off command's coverage check measures the lines and branches of the
 RTL that all eleven bench runs reach together, and CI runs it on every landing
-(``make check``). The whole sign-off run on R11, with the checks added for the
-second review, measured 98.4% of lines and 99.0% of branches, against 90% for
-each. What was not reached is listed in
+(``make check``). The whole sign-off run on R12, with ``test=hit_batches``
+added, measured 98.4% of lines and 99.0% of branches, against 90% for each. What was not reached is listed in
 ``build/signoff/function/coverage/uncovered.txt``.
 
 Mutants
@@ -108,8 +107,8 @@ Mutants
 The sign-off command draws mutants from the RTL as Yosys reads it and
 requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
 drawn in control logic. On the current RTL the bench catches 29 of 30
-over all modules and 20 of 20 in control logic (the function checks of
-``make signoff-function`` with ``test=hit_batches`` added). Two further mutants were
+over all modules and 20 of 20 in control logic (the whole sign-off run on
+R12). Two further mutants were
 proved equivalent, and one was set aside without proof by the check's rule
 for RAM pins and scan mode.
 

@@ -119,6 +119,15 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0
      - 6,989
+   * - `R12 <r12_centred_cuts.html>`__
+     - a846e38, flow of 2485b62
+     - GDS and whole sign-off
+     - +4.7 (placed), +38.3 (tree), -79.8 (routed), -79.6 (extracted), -108.7 (after ECO)
+     - 0, 0, -1.10, -1.17, -4.40
+     - -2.4, -0.3, -1.2, -36.1
+     - 0
+     - 0
+     - 6,989
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

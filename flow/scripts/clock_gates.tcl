@@ -27,8 +27,9 @@ proc clock_gate_of {iterm} {
     return ""
 }
 
-proc balance_clock_gates {block pass} {
-    global clock_gate_delay_cell clock_gate_delay_step_ps
+# Slow-corner clock latency in ps of the registers behind each clock gate of clk, as a dictionary from the gate's
+# name to the list of its registers' latencies, and the mean of the registers behind no gate
+proc clock_gate_latencies {} {
     lassign [::clock_arrival::measure clk] name pins means
     if {![dict size $pins]} { error "cts: clk reaches no register through a propagated tree" }
     set free {}
@@ -43,7 +44,66 @@ proc balance_clock_gates {block pass} {
             dict lappend by_gate [$gate getName] $latency
         }
     }
-    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    if {![llength $free]} { error "cts: clk reaches no register behind no clock gate" }
+    return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] $by_gate]
+}
+
+# Slow-corner clock arrival in ps at a pin given by name, or "" where no clock arrives
+proc clock_arrival_ps {pin_name} {
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times clk slow]} { return "" }
+    return [expr {1e12 * [dict get $times clk slow]}]
+}
+
+# The net that feeds the clock buffer driving a net, or NULL at the top of the tree: a net with a port, or one
+# that a clock port's own buffer drives, is never tapped
+proc clock_parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]]} { return NULL }
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || [string match clkbuf_port_* [[$parent_driver getInst] getName]]} { return NULL }
+    return $parent
+}
+
+# Tap each clock gate of clk whose registers are late by more than half a delay stage one level higher in the
+# tree: its clock pin is moved from its net to the net that feeds that net's buffer. The tree builder balances the
+# gates as sinks, behind chains of delay buffers, and the registers behind a gate come out later by the gate's own
+# delay and its branch below: in run R15 those of 8 of assembly's 16 output gates were 48 to 68 ps after the free
+# registers' mean, which put 385 port registers beyond the window. A gate that comes out early is delayed by
+# balance_clock_gates afterwards. One level a round: a trial that moved each gate at once to the net whose nearest
+# load arrived early enough put 110 gates on the tree's top nets in its second round, whose added wire then made
+# gates up to 179 ps late.
+proc retap_late_gates {block round} {
+    global clock_gate_delay_step_ps
+    lassign [clock_gate_latencies] free_mean by_gate
+    set retapped 0
+    set stuck {}
+    dict for {gate_name latencies} $by_gate {
+        set late [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $free_mean}]
+        if {$late <= $clock_gate_delay_step_ps / 2} continue
+        set gate [$block findInst $gate_name]
+        set clock_pin [$gate findITerm CLK]
+        set parent [clock_parent_net [$clock_pin getNet]]
+        if {$parent eq "NULL"} {
+            lappend stuck [format "%s %+.1f" $gate_name $late]
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr retapped
+    }
+    puts [format "cts: gate tapping round %d: free registers' mean %.1f ps at the slow corner; %d gates tapped one level higher" \
+        $round $free_mean $retapped]
+    foreach entry $stuck { puts "cts: gate tapping round $round: late, with no higher level to tap, by ps: $entry" }
+    return $retapped
+}
+
+proc balance_clock_gates {block pass} {
+    global clock_gate_delay_cell clock_gate_delay_step_ps
+    lassign [clock_gate_latencies] free_mean by_gate
     set delayed 0
     set buffers 0
     set late {}
@@ -118,10 +178,9 @@ proc trim_register_delay {block port_net_name} {
     # Arrival at the chain's input and at each buffer's output, at the slow corner
     set arrivals {}
     foreach pin [concat [list "[[lindex $chain 0] getName]/A"] [lmap inst $chain {expr {"[$inst getName]/Y"}}]] {
-        set vertex [lindex [[get_pins $pin] vertices] 0]
-        set times [::clock_arrival::at_vertex $vertex rise 1]
-        if {![dict exists $times clk slow]} { error "cts: no slow-corner clock arrival at $pin" }
-        lappend arrivals [expr {1e12 * [dict get $times clk slow]}]
+        set arrival [clock_arrival_ps $pin]
+        if {$arrival eq ""} { error "cts: no slow-corner clock arrival at $pin" }
+        lappend arrivals $arrival
     }
     puts "cts: slow-corner arrival at the chain's input and after each buffer: [lmap time $arrivals {format %.1f $time}] ps"
     set best 0

@@ -190,7 +190,8 @@ detailed_placement
 # shortened by as much as the gated registers are late on average. Then the mean latency of each gate's
 # registers is measured against the mean of the free registers, and a gate whose registers are early by more
 # than half a delay stage gets as many delay buffers before its clock pin as cover the difference; a second
-# pass adds one where the first fell short. A gate whose registers are late is left as it is and reported.
+# pass adds one where the first fell short. Before that, a gate whose registers are late is tapped one level
+# higher in the tree, in up to three rounds (retap_late_gates); one still late is reported.
 source flow/scripts/clock_gates.tcl
 place_gate_enables $block cts
 detailed_placement
@@ -198,6 +199,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 trim_register_delay $block clknet_port_clk
+foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/func.sdc
+    if {![retap_late_gates $block $round]} break
+}
 foreach pass {1 2} {
     estimate_parasitics -placement
     set ::clock_tree_built 1

@@ -52,7 +52,14 @@ puts "groute: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta:
 # wires are longer than this estimate: run R12 came to its ECO stage with 217 pins over the slew limit.
 # Hold is repaired to 15 ps, because run R10 lost 16 ps of hold at the fast corner from this estimate to
 # the extracted wires, and each hold buffer left to the ECO stage costs a detailed reroute.
-repair_design -slew_margin 10 -cap_margin 10
+# The scan enable is released from its case analysis for each slew repair, because repair_design skips a constant
+# net: in run R15 its fanout tree held the 9 pins over the slew limit at sign-off.
+proc repair_slew {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+}
+repair_slew
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_repair.rpt
@@ -78,7 +85,7 @@ repair_timing -setup -setup_margin $guard_band(groute) -max_iterations 300 -skip
 # R12 the worst pins over the slew limit before the ECO stage were the inputs of hold buffers and the loads of
 # weak drivers that the repairs after the first slew repair had left, at up to 524 ps against 320.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_final.rpt
 check_placement -verbose

@@ -37,6 +37,43 @@ proc slew_misses {file} {
     return $count
 }
 
+# Hold repair leaves a few endpoints short of its margin (RSZ-0064). In run R15 the one hold miss at sign-off,
+# -1.4 ps at the fast corner, was a scan input whose chain neighbour's output also drives the setup_ready select
+# of an assembly output gate's enable: a buffer on that net would slow the select, and repair_timing left it.
+# Each register input still short of the hold margin whose setup slack can take a buffer (the setup margin and
+# 30 ps, about one BUFx2 at the slow corner) gets a delay buffer of its own beside it, which loads the shared net
+# by one buffer input in place of the register's; a second pass adds one where the first fell short.
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set hold_mend_setup_cost 30
+proc mend_hold {block} {
+    global hold_margin setup_margin hold_mend_cell hold_mend_setup_cost
+    set mended 0
+    foreach pass {1 2} {
+        set pins {}
+        set left {}
+        foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            if {[get_property $pin slack_max] >= $setup_margin + $hold_mend_setup_cost} {
+                lappend pins $pin
+            } else {
+                lappend left [get_full_name $pin]
+            }
+        }
+        foreach pin [lsort -unique $pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no connected register input [get_full_name $pin] in the database" }
+            insert_buffer -buffer_cell $hold_mend_cell -load_pins [list $pin] \
+                -location [lmap coordinate [lrange [$iterm getAvgXY] 1 2] {expr {$coordinate / 1000.0}}] \
+                -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+            incr mended
+        }
+        puts "eco: hold mending pass $pass: [llength [lsort -unique $pins]] register inputs within $hold_margin ps of a hold miss\
+            buffered, [llength [lsort -unique $left]] left for want of setup slack: [lsort -unique $left]"
+        if {![llength $pins]} break
+    }
+}
+
 proc report_stage {tag} {
     global report_dir
     set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
@@ -84,12 +121,32 @@ global_route -start_incremental
 # buffers' nets. In run R10 the default repair split a fanout-10 net of the lookup compare onto a far clone,
 # which looked better without wires and came out 260 ps worse once routed. Setup cannot be repaired ahead of
 # slew here, because repair_design then stops on the resized cells' stale global routes (RSZ-0074, run R11).
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -max_iterations 500 -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal
+# The scan enable is released from its case analysis for the slew repair, because repair_design skips a
+# constant net: run R15 left the 9 pins over the limit at sign-off, all on the scan enable's fanout tree,
+# untouched by this stage.
+proc repair_slew {} {
+    global slew_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+proc repair_setup_by_sizing {} {
+    global setup_margin
+    repair_timing -setup -setup_margin $setup_margin -max_iterations 500 -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal
+}
+repair_slew
+repair_setup_by_sizing
+# Hold is repaired with the setup margin, so that no hold buffer takes a path below it. In run R15 hold repair
+# without it split the tag entries' output nets that feed the lookup compare, and setup went from +11.5 ps
+# before the stage to -8.1 ps after it.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+mend_hold $block
 set_case_analysis 0 [get_ports scan_en]
+# Repair the slew on the hold buffers' nets, and the setup that either repair lost, once more
+repair_slew
+repair_setup_by_sizing
 
 # Legalize the new and resized cells only. Every other cell is locked meanwhile.
 set unchanged {}

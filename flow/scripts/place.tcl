@@ -11,8 +11,12 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
     error "place: check_setup found unconstrained or unclocked logic"
 }
 
-# Place globally, with the pins and macros fixed
-global_placement -timing_driven -density 0.60 -skip_io
+# Place globally, timing-driven, with the pins and macros fixed. The pins are placed at the floorplan stage, so the
+# placer reads them. With -skip_io the placer silently leaves out its timing-driven iterations: every run up to
+# R16 placed by wirelength alone, and in R16 the lookup compare's path crossed the die twice, from the tag's west
+# end to a gate 75 um east and back, for -55.1 ps at this stage. A trial of this line on R16's floorplan ran two
+# timing-driven iterations and ended the stage at +27.3 ps.
+global_placement -timing_driven -density 0.60
 
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl

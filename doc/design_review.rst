@@ -353,7 +353,10 @@ it.
        before assembly's output gates (`Floorplan <floorplan.html>`__,
        Clock tree).
      - ``make clock-tree-check`` against targets set before R13, and
-       ``make clock-tree-check-broken``; run R13
+       ``make clock-tree-check-broken``; run R13. R15 still had the
+       registers of 8 output gates up to 68 ps late; since R16 a late gate
+       is tapped one level higher in the tree before the balancing (R16's
+       tree: spread 57.7 ps, every port register within 28.6 ps of the mean)
    * - CL3
      - ``setup_ready`` reached the 16 enables of assembly's output clock
        gates through the take decision's fanout to the item registers,
@@ -377,8 +380,12 @@ it.
        threshold voltage only keeps its wires, so no leaf clock net is
        routed again after a register swap. Global route repairs slew and
        capacitance 10% inside the limits, again after its last setup
-       repair, so that less is left to the ECO stage.
-     - Run R13
+       repair, so that less is left to the ECO stage. Since R16 every slew
+       repair releases ``scan_en``, which ``repair_design`` skipped as
+       constant (R15's nine sign-off slew misses), the ECO stage repairs
+       hold with the setup margin, gives register inputs left short of the
+       hold margin a buffer of their own, and runs two rounds.
+     - Run R13; ECO trials on R15's routed database (R16's record); run R17
    * - CL5
      - The Liberty views carried the constraints' 10 fF output load inside
        every output arc, so a chip that adds its own load counted it
@@ -402,6 +409,18 @@ it.
        copy with the old stall (``LOSE_TAKEN``) fails in
        ``make model-faults``. The bench runs at the default ``TAG_SLOTS``
        only and does not reach the case
+
+   * - CL7
+     - The placement stage called ``global_placement`` with ``-skip_io``,
+       which silently leaves out the placer's timing-driven iterations. The
+       lookup compare, the path that the plan's timing budget is built
+       around, was placed by wirelength alone, and on R16's netlist it
+       crossed the die twice (-55.1 ps at placement, -96.7 ps at global
+       route).
+     - Held; fixed in the flow
+     - The flag is dropped; the pins are placed at the floorplan stage.
+     - A trial on R16's floorplan (+27.3 ps at placement, two
+       timing-driven iterations in the log); run R17
 
 Findings of the model checker
 -----------------------------

@@ -374,8 +374,14 @@ nearest, judged by the arrival after each buffer of the chain. Then, for each
 gate, it compares the mean latency of the gate's registers with the mean of
 the free registers at the slow corner, and puts one ``BUFx4`` (about 20 ps)
 before the gate's clock pin for each 20 ps by which its registers are early,
-rounded to the nearest. A second pass adds one where the first fell short. A
-gate whose registers are late is reported and left as it is. The SRAM clock
+rounded to the nearest. A second pass adds one where the first fell short.
+Before that, each gate whose registers are late by more than half a stage is
+tapped one level higher on its branch, in up to three rounds: in R15 the
+registers of 8 of assembly's 16 output gates came out 48 to 68 ps after the
+free registers' mean, which put 385 port registers outside the window, and on
+R15's placement the tapping brought every port register within 51 ps of the
+mean at the slow corner on estimated wires. A gate whose registers are still
+late is reported. The SRAM clock
 pins are hung on their own buffers as before, fed from the net above their
 nearest leaf, so they arrive with the registers around them.
 

@@ -633,12 +633,19 @@ at the slow corner:
    free registers, buffers are taken out of the builder's delay chain
    ahead of the register tree, as many as bring the two means nearest,
    judged by the arrival after each buffer of the chain.
+#. Each gate whose registers are late by more than 10 ps against the
+   mean of the free registers has its clock pin moved one level up its
+   branch of the tree, to the net that feeds its buffer, in up to three
+   rounds; a net driven by a clock port's own buffer is never tapped. A
+   trial that moved each gate at once to the net whose nearest load
+   arrived early enough put 110 gates on the tree's top nets in its second
+   round, and their added wire made gates up to 179 ps late.
 #. For each gate, the mean latency of its registers is compared with the
    mean of the free registers, and one ``BUFx4`` (about 20 ps) is put
    before the gate's clock pin for every 20 ps by which its registers are
    early, rounded to the nearest.
 #. A second pass adds one where the first fell short. A gate whose
-   registers are late is reported and left as it is.
+   registers are still late is reported.
 
 With the tree in place, clocks are propagated and the constraints read
 again, so the port budgets count from the mean arrival. Setup is repaired
@@ -827,6 +834,25 @@ Traps met on this block
 - The ECO slew margin. Run R12 repaired slew 15% inside the limit, and the
   weak ``BUFx2`` buffers that this put on dispatch's fanout trees took setup
   from -79.6 to -108.7 ps. The stage now uses 10%.
+- ``global_placement -skip_io``. With it the placer leaves out its
+  timing-driven iterations without a message (no GPL-0100 line in the
+  log), so every run up to R16 was placed by wirelength alone; R16's lookup
+  compare crossed the die twice and placement ended at -55.1 ps. The pins
+  are placed at the floorplan stage, and without the flag a trial on the
+  same floorplan ran two timing-driven iterations and ended at +27.3 ps.
+  Check the placement log for GPL-0100 after any change to the call.
+- Constant nets in ``repair_design``. The repair skips a net that case
+  analysis holds constant, so with ``scan_en`` at 0 it left the scan
+  enable's fanout tree alone: all 9 pins over the slew limit at R15's
+  sign-off were on it. Placement, global route and the ECO stage release
+  ``scan_en`` for every slew repair.
+- Hold misses after the ECO stage's reroute. In run R15 the one round of
+  repair left hold at -1.5 ps at the fast corner on a scan input whose
+  neighbour's output also drives an output gate's enable select, which
+  ``repair_timing`` would not load (RSZ-0064). The stage now runs two
+  rounds, each on the extraction of the one before, and gives each
+  register input still short of the hold margin a ``BUFx2`` of its own
+  where its setup slack can take one.
 - Hold buffers at global route. In run R12 the stage's 2,272 hold buffers
   were legalized into the channels between the vertex macros and took setup
   from -27.6 to -183.6 ps. The stage now repairs setup again after they are

@@ -156,10 +156,14 @@ placement-image: $(FLOW_BUILD)/3_place.odb
 .PHONY: block-image
 BLOCK_IMAGE_DB  ?= $(FLOW_FINAL)/helicon_grf.odb
 BLOCK_IMAGE_OUT ?= $(FLOW_BUILD)/reports/6_block.png
+# BLOCK_IMAGE_PATH=1 draws the worst setup path of clk too, timed on BLOCK_IMAGE_SPEF or on placement estimates
+BLOCK_IMAGE_PATH ?=
+BLOCK_IMAGE_SPEF ?=
 block-image:
 	@test -f $(BLOCK_IMAGE_DB) || { echo "block-image: $(BLOCK_IMAGE_DB) is missing"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)/reports $(dir $(BLOCK_IMAGE_OUT))
-	FLOW_BUILD=$(FLOW_BUILD) BLOCK_IMAGE_DB=$(BLOCK_IMAGE_DB) openroad -no_init -exit flow/scripts/block_map.tcl
+	FLOW_BUILD=$(FLOW_BUILD) BLOCK_IMAGE_DB=$(BLOCK_IMAGE_DB) BLOCK_IMAGE_PATH=$(BLOCK_IMAGE_PATH) \
+		BLOCK_IMAGE_SPEF=$(BLOCK_IMAGE_SPEF) openroad -no_init -exit flow/scripts/block_map.tcl
 	klayout -zz -rd maps=$(FLOW_BUILD)/reports -rd out=$(BLOCK_IMAGE_OUT) -r flow/scripts/block_image.py
 	@test -s $(BLOCK_IMAGE_OUT) || { echo "block-image: $(BLOCK_IMAGE_OUT) was not written"; exit 1; }
 

@@ -155,6 +155,15 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0
      - 7,032
+   * - `R16 <r16_gate_tapping.html>`__
+     - 694bbb8 (crossing fix), flow of 8e1e9de, clean build folder
+     - global route (stopped)
+     - -55.1 (placed), -47.8 (tree), -96.7 (routed)
+     - -0.92, -0.61, -1.80
+     - -7.3, +2.9, -1.8
+     - 0
+     -
+     - 7,018
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

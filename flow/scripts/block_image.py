@@ -23,6 +23,7 @@ UNITS = {
 }
 OTHER = 0xc8c8c8
 CLOCK = 0x202020
+PATH = 0xe00000
 MACRO = 0x404040
 CORRIDOR = 0xfbe3a6
 CORRIDOR_EDGE = 0xc99400
@@ -66,6 +67,8 @@ def text(shapes, label, x, y, height, vertical=False, centred=True):
 outline = read("block_outline.csv")
 cells = read("block_cells.csv")
 clock = read("block_clock.csv")
+# The worst setup path, which block_map.tcl writes only when asked for it
+path_rows = read("block_path.csv") if os.path.exists(os.path.join(maps, "block_path.csv")) else []
 
 corridor_band = style(CORRIDOR, CORRIDOR, line=0)
 other_cells = style(OTHER, OTHER, line=0)
@@ -75,6 +78,8 @@ corridor_edges = style(CORRIDOR_EDGE, CORRIDOR_EDGE, pattern=1, line=2, line_sty
 macro_boxes = style(MACRO, MACRO, pattern=1, line=2)
 clock_lines = style(CLOCK, CLOCK, pattern=1, line=1)
 clock_cells = style(CLOCK, CLOCK, line=0)
+path_lines = style(PATH, PATH, pattern=1, line=3)
+path_cells = style(PATH, PATH, line=0)
 die_box = style(0x000000, 0x000000, pattern=1, line=2)
 label_backs = style(0xffffff, 0xffffff, line=0)
 corridor_label_backs = style(CORRIDOR, CORRIDOR, line=0)
@@ -132,10 +137,19 @@ for start, ends in sinks.values():
     centre = db.DPoint(sum(p.x for p in ends) / len(ends), sum(p.y for p in ends) / len(ends))
     clock_lines.insert(db.DPath([start, centre], 0))
 
+# Draw the worst setup path from cell to cell, with a small square at each cell
+path_points = [db.DPoint(float(x), float(y)) for _, x, y in path_rows]
+if path_points:
+    path_lines.insert(db.DPath(path_points, 0))
+    for point in path_points:
+        path_cells.insert(db.DBox(point.x - 0.8, point.y - 0.8, point.x + 0.8, point.y + 0.8))
+
 # Draw the legend to the right of the die
 entries = [(unit_cells[unit], unit) for unit in UNITS]
 entries += [(other_cells, "other cells"), (clock_cells, "clock tree"), (macro_boxes, "SRAM macro"),
             (corridor_band, "M7 corridor")]
+if path_points:
+    entries.append((path_cells, "worst setup path"))
 pitch = die.height() / len(entries)
 swatch = 0.6 * pitch
 left = die.right + 6.0
@@ -177,4 +191,4 @@ area = db.DBox(die.left - margin, die.bottom - margin, legend_right + margin, di
 height = round(width * area.height() / area.width())
 view.zoom_box(area)
 view.save_image_with_options(out, width, height, 0, 2, 0, area, False)
-print(f"block_image: {len(cells)} cells, {len(clock)} clock loads, {width} x {height} px, wrote {out}")
+print(f"block_image: {len(cells)} cells, {len(clock)} clock loads, {len(path_points)} path cells, {width} x {height} px, wrote {out}")

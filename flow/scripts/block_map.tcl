@@ -121,5 +121,46 @@ while {[llength $pending]} {
 }
 close $clock
 
+# With BLOCK_IMAGE_PATH set, time the database at the slow corner, on wires estimated from placement or on the
+# SPEF that BLOCK_IMAGE_SPEF names, and write the cells of the worst setup path of clk in order
+set path_file $out_dir/block_path.csv
+file delete $path_file
+if {[info exists ::env(BLOCK_IMAGE_PATH)] && $::env(BLOCK_IMAGE_PATH) ne ""} {
+    source $flow_build/tech/tech.tcl
+    define_corners slow
+    foreach lib $tech(lib_slow) {
+        read_liberty -corner slow $lib
+    }
+    source $tech(set_rc)
+    set ::clock_tree_built [expr {[$block findInst clkbuf_port_clk] ne "NULL"}]
+    read_sdc flow/constraints/func.sdc
+    if {[info exists ::env(BLOCK_IMAGE_SPEF)] && $::env(BLOCK_IMAGE_SPEF) ne ""} {
+        read_spef -corner slow $::env(BLOCK_IMAGE_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
+    set path_ends [find_timing_paths -path_delay max -path_group clk -group_path_count 1]
+    if {![llength $path_ends]} {
+        puts "block_map: no timed path of clk"
+        exit 1
+    }
+    set path_end [lindex $path_ends 0]
+    set stream [open $path_file w]
+    set previous ""
+    set steps 0
+    foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} continue
+        set inst [$iterm getInst]
+        if {$inst eq $previous} continue
+        set previous $inst
+        puts $stream "[$inst getName],[join [centre $inst] ,]"
+        incr steps
+    }
+    close $stream
+    puts [format "block_map: worst setup path of clk, %.1f ps at the slow corner, through %d cells, written to block_path.csv" \
+        [expr {1e12 * [$path_end slack]}] $steps]
+}
+
 puts "block_map: $macros macros, $corridors M7 obstructions, $cell_count cells, $tree_nets clock nets with $edges loads"
 puts "block_map: wrote block_outline.csv, block_cells.csv and block_clock.csv to $out_dir"

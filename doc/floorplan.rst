@@ -248,8 +248,15 @@ No chain mixes clocks, so none needs a lock-up latch. The first stage of each
 ends on a synchronizer's first stage. ``SDFHx1`` has only an inverting
 output, so a chain of odd length inverts. The stage removes the constant that
 drove each ``scan_out`` port and writes the chain order to
-``build/flow/reports/3_scan_chains.csv``, which the scan shift simulation reads.
-The clock tree and global route stages release ``scan_en`` from its case
+``build/flow/reports/3_scan_chains.csv``. Once the tree is built, the clock
+tree stage keeps each chain's members, its first and its last unit, and
+orders the units between by clock leaf, the leaves in the order in which the
+serpentine first reaches them (``flow/scripts/scan_reorder.tcl``); it writes
+``build/flow/reports/4_scan_chains.csv``, which the scan shift simulation
+reads for any database after placement. On R17's placement the leaf changes
+along the chains fell from 8,328 to 1,453 and the tree stage's hold buffers
+from 3,163 to 1,204, with setup unchanged (a trial of the stage, not yet a
+whole run). The clock tree and global route stages release ``scan_en`` from its case
 analysis while they repair hold, so the shift paths along the chains are
 repaired too.
 

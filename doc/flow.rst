@@ -133,8 +133,8 @@ that writes a new database reruns the stages after it.
      - ``2_floorplan.odb``, the session files, ``place.tcl``,
        ``scan_stitch.tcl`` and ``guard_bands.tcl``
    * - cts
-     - ``3_place.odb``, the session files, ``cts.tcl``, ``clock_gates.tcl``
-       and ``guard_bands.tcl``
+     - ``3_place.odb``, the session files, ``cts.tcl``, ``clock_gates.tcl``,
+       ``hold_guard.tcl``, ``scan_reorder.tcl`` and ``guard_bands.tcl``
    * - groute
      - ``4_cts.odb``, the session files, ``groute.tcl`` and
        ``guard_bands.tcl``
@@ -647,8 +647,11 @@ at the slow corner:
 #. A second pass adds one where the first fell short. A gate whose
    registers are still late is reported.
 
-With the tree in place, clocks are propagated and the constraints read
-again, so the port budgets count from the mean arrival. Setup is repaired
+The scan chains are then ordered by clock leaf between their first and
+last units (``flow/scripts/scan_reorder.tcl``, `Floorplan
+<floorplan.html>`__, Scan flops), and the order is written to
+``build/flow/reports/4_scan_chains.csv``. With the tree in place, clocks are
+propagated and the constraints read again, so the port budgets count from the mean arrival. Setup is repaired
 to the stage's guard band and hold with a 5 ps margin, with ``scan_en``
 released and the ``setup_ready`` port's nets kept free of hold buffers. The
 cells are legalized with a reach of 80 um across and 100 um along the

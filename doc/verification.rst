@@ -225,7 +225,9 @@ project's clock gate and SRAM models, and runs it in Verilator with
 ``scan_en`` held at 1. Random, constant and alternating patterns are shifted
 through all 40 chains at once, and each ``scan_out`` must repeat its
 ``scan_in`` delayed by the chain's length from
-``build/flow/reports/3_scan_chains.csv``, inverted when that length is odd.
+``build/flow/reports/3_scan_chains.csv`` for the placed database and
+``build/flow/reports/4_scan_chains.csv``, the order by clock leaf that the
+clock tree stage writes, for any later one, inverted when that length is odd.
 Each clock is stopped in turn while the other runs, and the stopped clock's
 chains must hold. Every scan flop of the netlist must be on a listed chain.
 ``make scan-sim-broken`` reconnects one flop's scan input to a flop two places

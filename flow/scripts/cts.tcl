@@ -213,6 +213,10 @@ foreach pass {1 2} {
     detailed_placement
 }
 
+# Order each scan chain by clock leaf, so that the shift paths need fewer hold buffers (scan_reorder.tcl)
+source flow/scripts/scan_reorder.tcl
+reorder_scan_chains $block $report_dir/3_scan_chains.csv $report_dir/4_scan_chains.csv
+
 # Read the constraints again, so clocks are propagated and port budgets count from the mean arrival.
 # The mean is taken when the constraints are read, so the wires are estimated on the legalized tree first.
 estimate_parasitics -placement

@@ -72,8 +72,12 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 guard_setup_ready $block groute 0
+# Legalize the hold buffers with the tree stage's reach of 80 um across and 100 um along the macros. In run R17
+# the stage's 3,208 hold buffers crowded the channels between the vertex macros, and the default reach left four
+# cells unplaced (DPL-0036), among them an SRAM's clock buffer; the reach only matters to a cell that the default
+# cannot place.
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 100}
 global_route -end_incremental -congestion_report_file $report_dir/4_groute_congestion_hold.rpt
 
 # Repair the setup that the hold buffers' legalization lost, keeping every buffer.

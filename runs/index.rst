@@ -164,6 +164,15 @@ RTL timing changes that decided nothing on its own.
      - 0
      -
      - 7,018
+   * - `R17 <r17_timing_driven_placement.html>`__
+     - 694bbb8, clean ``make signoff`` of cc79e3f
+     - global route (failed, DPL-0036)
+     - +27.3 (placed), -4.8 (tree), +9.4 (routed, before repair)
+     - 0, -0.005, -
+     - -3.9, -0.8, -
+     - -
+     -
+     - 7,018
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

@@ -133,11 +133,17 @@ if {[info exists ::env(BLOCK_IMAGE_PATH)] && $::env(BLOCK_IMAGE_PATH) ne ""} {
     }
     source $tech(set_rc)
     set ::clock_tree_built [expr {[$block findInst clkbuf_port_clk] ne "NULL"}]
-    read_sdc flow/constraints/func.sdc
-    if {[info exists ::env(BLOCK_IMAGE_SPEF)] && $::env(BLOCK_IMAGE_SPEF) ne ""} {
-        read_spef -corner slow $::env(BLOCK_IMAGE_SPEF)
+    # Load the wires before the constraints, so that port budgets count from the mean clock arrival on them, and
+    # read a SPEF once more after the constraints' loads
+    set spef [expr {[info exists ::env(BLOCK_IMAGE_SPEF)] ? $::env(BLOCK_IMAGE_SPEF) : ""}]
+    if {$spef ne ""} {
+        read_spef -corner slow $spef
     } else {
         estimate_parasitics -placement
+    }
+    read_sdc flow/constraints/func.sdc
+    if {$spef ne ""} {
+        read_spef -corner slow $spef
     }
     set path_ends [find_timing_paths -path_delay max -path_group clk -group_path_count 1]
     if {![llength $path_ends]} {

@@ -20,9 +20,16 @@ set hold_margin 10
 # dispatch's fanout trees, and setup went from -79.6 to -108.7 ps.
 set slew_margin 10
 
-# Time on the routed wires, extracted in a session of their own, one SPEF for each corner
+# Time on the routed wires, extracted in a session of their own, one SPEF for each corner. The SPEF is read before
+# the constraints, because the port budgets count from the mean clock arrival at the moment the constraints are
+# read: in run R18 the first round read them on a fresh session without wires, took the mean 14 ps low, and its
+# repairs saw the disp_ready input paths 15 ps better than they were (+1.0 ps, then -23.8 ps on the next round's
+# reading). The SPEF is read once more after the constraints, because loads that they set after it are timed
+# wrongly until it is.
 proc time_on {spef} {
     set ::clock_tree_built 1
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
     read_sdc flow/constraints/func.sdc
     read_spef -corner slow $spef
     read_spef -corner fast $spef

@@ -17,10 +17,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $final_dir/helicon_grf.spef
 
-# Report timing on the extracted wires, setup at the slow corner and hold at the fast corner
-# The constraints are read first and the wires again after them, because loads set after a SPEF
-# are timed wrongly until it is read again.
+# Report timing on the extracted wires, setup at the slow corner and hold at the fast corner.
+# The wires are read before the constraints, because the port budgets count from the mean clock arrival at the
+# moment the constraints are read: in run R18 this stage read them first, on no wires, took the mean 14 ps low and
+# reported -2.0 ps where the ECO stage's last reading gave -17.3 ps. The wires are read again after the
+# constraints, because loads set after a SPEF are timed wrongly until it is read again.
 set ::clock_tree_built 1
+read_spef -corner slow $final_dir/helicon_grf.spef
+read_spef -corner fast $final_dir/helicon_grf.spef
 read_sdc flow/constraints/func.sdc
 read_spef -corner slow $final_dir/helicon_grf.spef
 read_spef -corner fast $final_dir/helicon_grf.spef

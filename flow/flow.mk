@@ -112,8 +112,11 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(FLOW_BUILD)/eco
 	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) EXTRACT_ODB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco/routed.spef \
 		$(call TIMED,eco_extract) $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW_LOGS)/eco_extract.log
-	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) ECO_ROUND=1 \
+		$(call TIMED,eco_1) openroad -threads 8 -no_init -exit flow/scripts/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) ECO_ROUND=2 \
 		$(call TIMED,eco) openroad -threads 8 -no_init -exit flow/scripts/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	$(call stage_log_check,eco_1)
 	$(call stage_log_check,eco)
 
 # Final database, DEF, netlist, extraction and GDS

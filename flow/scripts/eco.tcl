@@ -1,8 +1,16 @@
 # Helicon-GRF timing ECO on the routed database
 
+# The stage runs this script twice, each time in a session of its own: round 1 (ECO_ROUND=1) from the routed
+# database and its extraction to 5_eco_1.odb, and round 2 from those to 5_eco.odb. In run R18 both rounds ran in one
+# session, and the second detailed route wrote back wires that the sign-off routing and DRC checks failed by the
+# thousand (corner spacing on M2 to M6), where the routed database before the stage passed.
 set stage_start [clock seconds]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : ""}]
+if {$round ni {1 2}} {
+    error "eco: ECO_ROUND must be 1 or 2, not '$round'"
+}
 source flow/scripts/session.tcl
-read_db $flow_build/5_route.odb
+read_db [expr {$round == 1 ? "$flow_build/5_route.odb" : "$flow_build/5_eco_1.odb"}]
 set block [ord::get_db_block]
 set report_dir $flow_build/reports
 file mkdir $report_dir
@@ -284,7 +292,12 @@ proc eco_round {round spef} {
 }
 
 define_process_corner -ext_model_index 0 X
-eco_round 1 $eco_dir/routed.spef
+if {$round == 1} {
+    eco_round 1 $eco_dir/routed.spef
+    write_db $flow_build/5_eco_1.odb
+    puts "eco: round 1 run time [expr {[clock seconds] - $stage_start}] s"
+    exit
+}
 eco_round 2 $eco_dir/round1.spef
 write_db $flow_build/5_eco.odb
 file copy -force $eco_dir/round2.spef $eco_dir/repaired.spef

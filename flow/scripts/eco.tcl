@@ -1,9 +1,8 @@
 # Helicon-GRF timing ECO on the routed database
 
 # The stage runs this script twice, each time in a session of its own: round 1 (ECO_ROUND=1) from the routed
-# database and its extraction to 5_eco_1.odb, and round 2 from those to 5_eco.odb. In run R18 both rounds ran in one
-# session, and the second detailed route wrote back wires that the sign-off routing and DRC checks failed by the
-# thousand (corner spacing on M2 to M6), where the routed database before the stage passed.
+# database and its extraction to 5_eco_1.odb, and round 2 from those to 5_eco.odb, so that each round starts from a
+# database and a SPEF as a later session reads them.
 set stage_start [clock seconds]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : ""}]
 if {$round ni {1 2}} {
@@ -133,7 +132,7 @@ proc same_footprint {before inst} {
 # One round of the ECO: time on the extracted wires of the spef given, repair, legalize, reroute the changed nets and
 # fill, then extract the result into the spef named for the round. Each round repairs what the routed wires of
 # the round before show: in run R15 the one round left hold at -1.5 ps, on nets that it had rerouted.
-proc eco_round {round spef} {
+proc eco_round {round spef out_db} {
     global block report_dir eco_dir tech flow_build hold_margin setup_margin
     global cell_before pins_before
     array unset cell_before
@@ -285,6 +284,11 @@ proc eco_round {round spef} {
     connect_supplies eco
     check_placement -verbose
 
+    # Write the database before the extraction, which drops the router's patches. In run R18 the stage wrote it after,
+    # and the sign-off routing and DRC checks failed on thousands of corner spacing errors (M2 to M6), where the
+    # routed database before the stage passed; the sign-off command notes that no wire had a patch.
+    write_db $out_db
+
     # Time the result on freshly extracted wires
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $eco_dir/round$round.spef
@@ -293,13 +297,11 @@ proc eco_round {round spef} {
 
 define_process_corner -ext_model_index 0 X
 if {$round == 1} {
-    eco_round 1 $eco_dir/routed.spef
-    write_db $flow_build/5_eco_1.odb
+    eco_round 1 $eco_dir/routed.spef $flow_build/5_eco_1.odb
     puts "eco: round 1 run time [expr {[clock seconds] - $stage_start}] s"
     exit
 }
-eco_round 2 $eco_dir/round1.spef
-write_db $flow_build/5_eco.odb
+eco_round 2 $eco_dir/round1.spef $flow_build/5_eco.odb
 file copy -force $eco_dir/round2.spef $eco_dir/repaired.spef
 time_on $eco_dir/repaired.spef
 report_stage after

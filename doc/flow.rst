@@ -56,32 +56,33 @@ routing. ``make`` alone stops after placement.
      - ``place.tcl``, which sources ``scan_stitch.tcl``
      - ``3_place.odb``
      - 4
-     - 227 s (R14)
+     - 679 s (R17, timing-driven; R14: 227 s)
    * - ``make cts``
-     - ``cts.tcl``, which sources ``clock_gates.tcl``
-     - ``4_cts.odb``
+     - ``cts.tcl``, which sources ``clock_gates.tcl`` and
+       ``scan_reorder.tcl``
+     - ``4_cts.odb``, ``reports/4_scan_chains.csv``
      - 4
-     - 858 s (R14)
+     - 958 s (R18)
    * - ``make groute``
      - ``groute.tcl``
      - ``4_groute.odb``, ``4_groute.guide``
      - 4
-     - 1,745 s (R14)
+     - 987 s (R18; R17's 3,208 hold buffers took 1,718 s)
    * - ``make route``
      - ``route.tcl``
      - ``5_route.odb``
      - 8
-     - 3,062 s (R14)
+     - 2,057 s (R18)
    * - ``make eco``
      - ``extract.tcl``, then ``eco.tcl``
      - ``eco/routed.spef``, ``5_eco.odb``, ``eco/repaired.spef``
      - 4, then 8
-     - 49 s, then 1,432 s (R14)
+     - 49 s, then 2,003 s in two rounds (R18)
    * - ``make final``
      - ``final.tcl``, then ``stream_gds.py`` in KLayout
      - ``final/helicon_grf.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
      - 4
-     - 136 s, then 17 s (R14)
+     - 126 s, then 15 s (R18)
 
 The synthesis stage also writes ``reports/1_synth_cells.txt``, the cell
 count and area by type. The floorplan stage runs three OpenROAD sessions

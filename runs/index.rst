@@ -173,6 +173,15 @@ RTL timing changes that decided nothing on its own.
      - -
      -
      - 7,018
+   * - `R18 <r18_chain_order.html>`__
+     - 694bbb8, flow of 9003068 from R17's placement
+     - GDS and whole sign-off
+     - -4.8 (tree), -13.4 (routed), -14.3 (extracted), -17.3 (after ECO), -18.6 (sign-off)
+     - -0.005, -0.03, -0.03, -0.05, -0.06
+     - -0.6, +14.2, -6.5, +10.1, +10.1
+     - 0
+     - 0 (router); sign-off routing check failed after the ECO stage
+     - 7,018
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

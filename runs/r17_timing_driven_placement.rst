@@ -72,7 +72,7 @@ BLOCK_IMAGE_PATH=1``. Its red line is the worst setup path of ``clk`` as
 ``block_map.tcl`` times it with the slow corner alone (+14.2 ps; the stage's
 own report, with both corners loaded, gave -4.8 ps on the same path): from
 the ``disp_ready`` input buffer at the north edge, over the corridor, to
-dispatch's ``held`` registers at the west edge, about 160 um. The lookup
+dispatch's ``held`` registers beside the tag at the west edge, about 200 um along x and y. The lookup
 compare no longer crosses the die.
 
 .. image:: images/r17_tree_path.png

@@ -74,3 +74,37 @@ The command's notes say that power and IR drop count the SRAMs at the power
 that the specification gives them, that power leaves out glitches, that
 paths through the SRAMs use typical views, and that the DRC deck covers 66
 of the die's 330 windows.
+
+Run R18
+-------
+
+The whole command ran on R18's layout (``runs/r18_chain_order.rst``) from a
+clean clone of commit 9003068, with ``--record``, and wrote R18's figures
+to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL helicon_grf (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============  ======  ===================================================================
+Check         Items   Result in R18
+============  ======  ===================================================================
+crossings     8/8     pass, the handshake gates on the core's own reset in a layout
+slack         41/42   open: setup -18.6 ps at SS, 6 endpoints, -56 ps, from ``disp_ready``;
+                      hold +10.1 ps
+clocks        16/17   every measure passes: 0 of 2,266 port registers beyond the window
+                      (worst 41.6 ps at SS), clock-pin slew 40.5 ps at TT; fails on its
+                      pending row, which nothing failed under (removed)
+electrical    13/14   every measure passes; fails on its pending row (removed)
+routing       5/22    fail: 7,287 corner spacing errors on M2 to M6 and a few end-of-line
+                      errors, after the ECO stage lost the router's patches (the routed
+                      database before it passes 6 of 6; fixed at 2131d80)
+drc           2/8     fail on the same classes, and on the 14 M2 wires below
+lvs           6/7     fail: 14 wires of the database missing from the GDS, all on M2
+size          2/2     pass, 51,698 cells at synthesis
+mutants       2/2     pass, with the same two survivors as R14
+power, ir     4/4,    pass, 69.5 mW; 1.99% on VDD and 1.65% on VSS
+              2/2
+============  ======  ===================================================================
+
+Every other check passed as in R14. Routing, DRC and LVS had passed in R12,
+R14 and R15; their failures here come from the ECO stage's two
+rounds as R18 ran them.

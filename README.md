@@ -9,68 +9,81 @@ to four shader cores in batches of up to 16, stores the shaded vertices in a
 index order. It is one flat block on the ASAP7 PDK, with a 900 MHz core clock
 and a 400 MHz AHB-Lite configuration port.
 
-![Block of run R14](runs/images/r14_block.png)
+![Block of run R18](runs/images/r18_final_path.png)
 
-*The final database of run R14, the release run, 211.95 x 141.30 um: the
-eight vertex store macros in four facing pairs along the north edge, the
-primitive store upright under the fourth pair, the M7 corridor kept free for
-the chip's L2 bus (hatched), the placed cells coloured by unit (grey: cells
-without a unit in their name, such as repair and hold buffers) and the clock
-tree of `clk` as dark lines. Drawn by `make block-image`; no route layer is
-shown.*
+*The final database of run R18, the latest whole sign-off run, 211.95 x
+141.30 um: the eight vertex store macros in four facing pairs along the north
+edge, the primitive store upright under the fourth pair, the M7 corridor kept
+free for the chip's L2 bus (hatched), the placed cells coloured by unit (grey:
+cells without a unit in their name, such as repair and hold buffers), the clock
+tree of `clk` as dark lines, and in red the worst setup path as sign-off reads
+it (-18.6 ps), from the `disp_ready` pin at the north edge to dispatch's `held`
+registers beside the tag. Drawn by `make block-image BLOCK_IMAGE_PATH=1` with
+the final SPEF; no route layer is shown. Release 1.0's picture is
+`runs/images/r14_block.png`.*
 
 ## Status
 
-Release 1.0 is commit 355816d, tagged `v1.0`. Its release run R14
-(`runs/r14_release.rst`) is one `make signoff` from a clean checkout of that
-commit with `build/` an empty folder: the flow to GDS took 2 h 4 min and the
-whole run with its own checks about 3 h. The block is **not signed off**. The
-sign-off command ended:
+The block is **not signed off**. Release 1.0 is commit 355816d, tagged
+`v1.0`; its release run R14 (`runs/r14_release.rst`) is one `make signoff`
+from a clean checkout with `build/` an empty folder, and ended
+`SIGNOFF FAIL ... 24 passed; failed: crossings, record; open: slack, clocks,
+electrical`.
 
-    SIGNOFF FAIL helicon_grf (not signed off): 24 passed; failed: crossings, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+The latest whole sign-off run is R18 (`runs/r18_chain_order.rst`): the flow
+of commit 9003068 run by hand from the placement of R17, a clean `make
+signoff` of commit cc79e3f that stopped in global route (DPL-0036 after
+3,208 hold buffers, `runs/r17_timing_driven_placement.rst`). R18 is not a
+release run. The sign-off command, run on it with `--record`, ended:
 
-`crossings` failed on release 1.0's handshake reset (a second copy of the
-core synchronizer's second stage gave its first stage two loads); commit
-694bbb8 gates the outputs with the core's own synchronized reset, and the
-crossing check passes on a netlist of that RTL (design review CL1).
-`record` failed because the release run's figures differ from those of the
-earlier whole run in `runs/signoff.csv`, which `make signoff` does not
-rewrite; a second whole run on R14's layout with `--record` wrote R14's
-figures there, and `make signoff` now records its figures. Setup, hold, the port window and
-slew stay open, each listed with its figure and cause in `signoff/pending`.
+    SIGNOFF FAIL helicon_grf (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The table gives the requirements' targets against R14, the release run.
-Where a later run measured something better, the last column says so.
+- `clocks` and `electrical` met every limit and failed only on their
+  pending rows, which are now removed: the port window, slew and clock-pin
+  slew are met.
+- `routing`, `drc` and `lvs` failed because the ECO stage wrote its
+  databases after extracting them, which drops the router's patches (7,287
+  corner spacing errors; R18's routed database before the stage passes the
+  routing check). Commit 2131d80 writes each round's database first; the LVS
+  item's 14 M2 wires missing from the GDS were not yet traced to that cause.
+- `slack`: setup -18.6 ps (6 endpoints) on the `disp_ready` input into
+  dispatch's `held` registers; hold met at +10.1 ps.
+- `crossings` passed: the handshake reset fix (694bbb8) is in a layout.
 
-| Target | Limit | R14 (release 1.0) | State | Since R14 |
+Commits after R18 (2fb0b83 to the head) fix the ECO stage's patches and its
+reading of the mean clock arrival, the final stage's report, and global
+route's legalization reach; none of them has been through a whole run yet.
+The next step is one `make signoff` from a clean checkout of the head.
+
+The table gives the requirements' targets against R14, the release run, and
+R18, the latest whole sign-off run.
+
+| Target | Limit | R14 (release 1.0) | R18 (latest) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns: `setup_ready` through the take decision to the output gates' enable registers | open | R15: -8.1 ps at sign-off (13 endpoints, -76 ps), +11.5 ps extracted before its ECO stage |
-| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints, into tag entries | open | R15: -1.4 ps, 1 endpoint |
-| Slew at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps (R12: 45, 475 ps) | open | R15: 9 over, worst 340.9 ps |
-| Clock-pin slew at TT | 60 ps | 30.3 ps, 0 of 10,619 pins over (R12: 113.6 ps) | met | |
-| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps: the `setup_data` registers behind assembly's output gates, which the tree builder moved (R12: 571, +125 ps) | open | R15: 385 over, +74.7 ps |
-| Fabric clock | 400 MHz | no `hclk` endpoint misses | met | |
-| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS on R14's final netlist, and the cut chain fails alone | met | |
-| SLVT share | at most 25% | 0% | met | |
-| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% (the outline is fixed since the RTL freeze at 48.0%; see below) | met within 1 point | |
-| Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | met | |
-| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | met | |
-| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um and 805,546 vias; 1,104 of 3,312 M7 tracks free | met | |
-| Static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV) and 1.50% on VSS (10.5 mV) | met | |
-| Power on the workload | | 70.9 mW, 48.1 mW of it the SRAMs' Liberty figures (an estimate) | | |
-| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | at the tree stage on estimated wires: spread 89.0 ps, SRAM pins within 12.5 ps, 199 port registers beyond 55.5 ps (worst +61.7 ps), 1,920 hold buffers (R12: 139.8 ps spread, 2,283) | open | |
-| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 of 1,000 beyond 30 ps (R11: 84) | open | |
-| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% (M2 C +2.0%); M1 carries no routed signal and cannot be judged | met (M1 not judged) | |
-| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps from R14's losses, each at least the stage's WNS loss; R14 ran with R11's 124, 128 and 57 ps, and its placement lost 185 ps at the 95th percentile | remade | |
-| Hit throughput | at most 3,030 cycles per 1,000 triangles | 3,000 (L2 at 20 and at 24 cycles) | met | |
-| Commit to first vertex | at most 6 cycles | 4 cycles by design, asserted in the RTL | met | |
-| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed instances in the final database (repair, tree, hold and tie cells included), from the same run | met | |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20, with the new survivor listed under Open | met | |
-
-R15 is the flow of commit b5d8c9f run by hand from R14's placement
-(`runs/r15_enable_placement.rst`): the tree builder moves the clock gates,
-and the tree stage now puts each output gate's enable driver beside its gate
-again. It is not a release run.
+| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns | -18.6 ps, 6 endpoints, -56 ps: the `disp_ready` input into dispatch's `held` registers, placed about 200 um from the port | open |
+| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints | +10.1 ps | met in R18 |
+| Slew and capacitance at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps | 0 pins over | met in R18 |
+| Clock-pin slew at TT | 60 ps | 30.3 ps | 40.5 ps | met |
+| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps | 0 over at every corner, worst 41.6 ps at SS | met in R18 |
+| Fabric clock | 400 MHz | no `hclk` endpoint misses | no `hclk` endpoint misses | met |
+| Reset and clock crossings | the sign-off crossing check | 7 of 8 (handshake reset) | 8 of 8 | met in R18 |
+| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS | the same chains ordered by clock leaf; SCAN PASS, and the cut chain fails alone | met |
+| SLVT share | at most 25% | 0% | 0% | met |
+| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500; the same RTL and floorplan check | met within 1 point |
+| Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | 0 misplaced | met |
+| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | corner spacing and via enclosure classes after the ECO stage (fixed at 2131d80, not yet rerun) | open |
+| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um; 1,104 of 3,312 M7 tracks free | 7,287 corner spacing errors after the ECO stage, 0 in its routed database (602,770 um) | open |
+| LVS (wires traced to pins) | the sign-off check | pass | 14 M2 wires of the database missing from the GDS | open |
+| Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.99% and 1.65% | met |
+| Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.5 mW | |
+| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 46.5 ps, port registers within 24.5 ps, SRAM pins within 14.0 ps, 1,204 hold buffers; CLOCK TREE PASS, and on the final database | met in R18 |
+| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean -15.7 ps, sigma 16.8 ps, 138 beyond 30 ps | open after three attempts (best: R11, 84 beyond) |
+| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | every judged layer within 3.8%; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
+| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 78, 55 and 32 ps, each at least the stage's WNS loss | remade from R18 |
+| Hit throughput | at most 3,030 cycles per 1,000 triangles | 3,000 | 3,000 | met |
+| Commit to first vertex | at most 6 cycles | 4 cycles by design, asserted | the same | met |
+| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,698 cells at synthesis, 61,256 placed instances in the final database, counted as for R14 | met |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | the same counts | met |
 
 ### RTL freeze
 
@@ -114,8 +127,8 @@ Release 1.0 (commit 355816d, tag `v1.0`) hands over:
 
 At release 1.0's own commit `make check` fails the floorplan check's
 utilization item (48.5% against 48% within 0.5 points); later commits widen
-that band, fix the crossing (694bbb8) and change the tree stage
-(b5d8c9f). The release run's figures are those of the table above.
+that band, fix the crossing (694bbb8) and change the flow (R15 to R18). The
+release run's figures are those of the R14 column above.
 
 What is closed:
 
@@ -128,38 +141,42 @@ What is closed:
   The primitive store's pending-mark mutant cannot make assembly read a
   buffered row within 40 steps under the builder's order and region limit
   (`make formal-pending`); no unbounded proof was reached.
-- The flow from synthesis to GDS in one `make signoff`, with a clock tree
-  stage that balances the clock gates and a check of its own
-  (`make clock-tree-check`), and an ECO stage that no longer makes the block
-  worse in hold or slew nor reroutes clock nets.
-- DRC, routing, IR drop, clock-pin slew, the fabric clock, scan, the views
-  and their checks.
+- In R18: hold, slew and capacitance, the port window at every corner,
+  clock-pin slew, the crossings, IR drop, the fabric clock, scan, the views
+  and the abstract check, and the clock tree's own targets (`make
+  clock-tree-check`, on the tree stage's and on the final database).
+- The flow from synthesis to GDS in one `make signoff`: timing-driven
+  placement (CL7), a tree stage that taps late clock gates higher, balances
+  the early ones and orders the scan chains by clock leaf, and a two-round
+  ECO stage.
 
 What is open:
 
-- Setup (-47.3 ps in R14, -8.1 ps in R15), hold (-5.9 ps, -1.4 ps) and 13
-  slew pins in R14. R15 met setup by 11.5 ps on the extracted wires before
-  its ECO stage; the stage's hold and slew buffers then cost 19.6 ps.
-- The port window: the tree builder moves the clock gates (122 of 128 in
-  R14), and the `setup_data` registers behind assembly's moved gates are
-  clocked up to 98 ps after the mean. The gate balancing delays early gates
-  only; late gates need their placement back or an earlier tap.
-- Hold buffers: 1,920 at the tree stage against a target of 1,500, mostly on
-  scan paths between chain neighbours on different leaves.
+- Setup: -18.6 ps at SS in R18, on the `disp_ready` input into dispatch's
+  `held` registers, which the placement put beside the tag about 200 um
+  from the port and the tree clocks about 30 ps ahead of the mean
+  (`signoff/pending`).
+- Routing, DRC and LVS of R18, which the ECO stage broke by writing its
+  databases after extraction. The fix (2131d80) and the stage's other
+  fixes since R18 have not been through a whole run; the LVS item's 14 M2
+  wires were not traced to the lost patches.
+- The global-route correlation: R18 reads mean -15.7 ps, sigma 16.8 ps and
+  138 of the worst 1,000 endpoints beyond 30 ps. Three changes of the
+  estimate have been measured (the fitted layer RC table of R10, its
+  calibration in R11, the table remade from R14); the best figure is R11's,
+  84 beyond 30 ps. The mean changed sign while the sigma stayed near 17 ps,
+  which a per-layer table cannot reduce. Listed in `signoff/pending`.
+- `make liberty-check` misses two fast-corner figures of `disp_data[58]`
+  by about 0.4 ps beyond its 1% (R14: one figure by 0.02 ps); the cause in
+  the timing model was not traced.
 - The survivor 97 of the mutant check: assembly's gate-15 copy of
-  `take_when_ready` stuck at 1 loads that gate's 64 output registers while
-  the output is not valid, which no port shows; an assertion catches it in
-  simulation, but the mutant check reads the RTL without assertions. It is
-  believed equivalent at the ports; no proof was made.
-- The global-route correlation misses: the estimate is 11.0 ps optimistic on
-  average and 103 of the worst 1,000 endpoints lie beyond 30 ps. Two changes
-  of the estimate were tried (the fitted layer RC table of R10 and its
-  calibration in R11); the table remade from R14 is the third and takes
-  effect from the next run. Listed in `signoff/pending`.
-- `make liberty-check` misses one fast-corner figure by 0.02 ps
-  (`disp_data[59]`), and `make signoff`'s own clock tree check fails on the
-  port window and the hold buffer count.
-- Release 1.0's crossing and record failures (above), fixed after it.
+  `take_when_ready` stuck at 1 loads that gate's 64 output registers when
+  no beat is taken, which changes `setup_data` only in cycles where
+  `setup_valid` is low or a beat has just been taken; the interface holds
+  the payload only while valid is high and ready low, so no legal port
+  observation shows it. An assertion catches it in simulation, but the
+  mutant check reads the RTL without assertions. No proof was made.
+- The integration notes (`doc/integration.rst`) keep R14's figures.
 
 ## Using it
 
@@ -191,14 +208,14 @@ passed and failed counts. Other targets:
 | `make rc-table`, `make guard-bands`, `make gr-correlation` | Flow tables from the routed database before the ECO stage; `make signoff` runs them on copies of the stage databases, so that no stage runs again |
 | `make views`, `make abstract-check`, `make abstract-check-broken` | Hand-off views from the final database, the abstract's corridor check, and its runs on three broken abstracts |
 | `make layout-image` | Draws the final GDS |
-| `make block-image` | Draws the final database small and legible: macros, the M7 corridor, cells by unit and the clock tree (the picture above) |
+| `make block-image` | Draws the final database small and legible: macros, the M7 corridor, cells by unit and the clock tree (the picture above); with `BLOCK_IMAGE_PATH=1` also the worst setup path, timed on `BLOCK_IMAGE_SPEF` or on placement estimates |
 | `make clock-tree-check`, `make clock-tree-check-final`, `make clock-tree-check-broken` | The clock tree by group against `flow/tables/clock_tree_targets.tcl`, on the tree stage's database and on the final one, and its run on a tree with delayed output gates |
 | `make liberty-check`, `make liberty-check-broken` | Each Liberty view against the flat block's port timing, and its runs on two damaged views |
 | `make integration-figures` | Pins by edge, insertion delay, scan chains, the corridor and the supplies of the final database, for the integration notes |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make placement-image` | Draws the placed registers coloured by unit |
 | `make model`, `make model-faults` | Runs the two Murphi models, and their seeded faults (outside CI) |
-| `make signoff` | Builds the level to GDS from a clean checkout (2 h 55 min for release run R14, at four and eight threads), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
+| `make signoff` | Builds the level to GDS from a clean checkout (2 h 55 min for release run R14, at four and eight threads; R18's stages took about 2 h to GDS), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.

@@ -355,8 +355,10 @@ it.
      - ``make clock-tree-check`` against targets set before R13, and
        ``make clock-tree-check-broken``; run R13. R15 still had the
        registers of 8 output gates up to 68 ps late; since R16 a late gate
-       is tapped one level higher in the tree before the balancing (R16's
-       tree: spread 57.7 ps, every port register within 28.6 ps of the mean)
+       is tapped one level higher in the tree before the balancing, and the
+       scan chains are ordered by clock leaf (R18: spread 46.5 ps, every port
+       register within 24.5 ps of the mean, 1,204 hold buffers; at sign-off
+       0 of 2,266 port registers beyond the window)
    * - CL3
      - ``setup_ready`` reached the 16 enables of assembly's output clock
        gates through the take decision's fanout to the item registers,
@@ -384,8 +386,12 @@ it.
        repair releases ``scan_en``, which ``repair_design`` skipped as
        constant (R15's nine sign-off slew misses), the ECO stage repairs
        hold with the setup margin, gives register inputs left short of the
-       hold margin a buffer of their own, and runs two rounds.
-     - Run R13; ECO trials on R15's routed database (R16's record); run R17
+       hold margin a buffer of their own, and runs two rounds, each in a
+       session of its own that reads the SPEF before the constraints and
+       writes its database before extracting it.
+     - Run R13; ECO trials on R15's routed database (R16's record); run R18
+       (slew and hold met at sign-off; its ECO stage lost the router's
+       patches, fixed at 2131d80 and tried on R18's routed database)
    * - CL5
      - The Liberty views carried the constraints' 10 fF output load inside
        every output arc, so a chip that adds its own load counted it
@@ -420,7 +426,7 @@ it.
      - Held; fixed in the flow
      - The flag is dropped; the pins are placed at the floorplan stage.
      - A trial on R16's floorplan (+27.3 ps at placement, two
-       timing-driven iterations in the log); run R17
+       timing-driven iterations in the log); runs R17 and R18
 
 Findings of the model checker
 -----------------------------

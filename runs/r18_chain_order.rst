@@ -76,6 +76,25 @@ Two faults of the stage showed in this run, both fixed after it:
   2131d80 writes each round's database before its extraction, and runs each
   round in a session of its own.
 
+The fixed stage on R18's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the run, the ECO stage of commit 2131d80 ran again on R18's routed
+database and its extraction, in a folder of its own. Its first round, in a
+session of its own, read the SPEF before the constraints, and wrote its
+database before extracting it::
+
+    eco: round1_before: setup WNS -14.3 ps, TNS -33.5 ps at the slow corner, hold WNS -6.5 ps at the fast corner, 20 slew misses
+    eco: round2_before: setup WNS -22.1 ps, TNS -80.6 ps at the slow corner, hold WNS 4.2 ps at the fast corner, 0 slew misses
+
+That database passes the sign-off routing check (``signoff run --only
+routing``: 6 of 6, 603,000 um of wire), where R18's own ECO output failed it
+on 7,287 corner spacing errors. The first round still lost 7.8 ps of setup on
+the ``disp_ready`` paths: a hold buffer went onto a load of the buffer
+``place5669`` that these paths share (26.1 to 29.6 fF, +9.6 ps), and sizing
+alone does not win it back. The second round and a whole sign-off of the
+result had not finished when this record was written.
+
 Sign-off
 --------
 

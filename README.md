@@ -52,8 +52,10 @@ release run. The sign-off command, run on it with `--record`, ended:
 
 Commits after R18 (2fb0b83 to the head) fix the ECO stage's patches and its
 reading of the mean clock arrival, the final stage's report, and global
-route's legalization reach; none of them has been through a whole run yet.
-The next step is one `make signoff` from a clean checkout of the head.
+route's legalization reach. The fixed ECO stage's first round, run again on
+R18's routed database, passes the sign-off routing check (6 of 6); no whole
+run has been made with these commits yet. The next step is one `make
+signoff` from a clean checkout of the head.
 
 The table gives the requirements' targets against R14, the release run, and
 R18, the latest whole sign-off run.

@@ -92,8 +92,21 @@ routing``: 6 of 6, 603,000 um of wire), where R18's own ECO output failed it
 on 7,287 corner spacing errors. The first round still lost 7.8 ps of setup on
 the ``disp_ready`` paths: a hold buffer went onto a load of the buffer
 ``place5669`` that these paths share (26.1 to 29.6 fF, +9.6 ps), and sizing
-alone does not win it back. The second round and a whole sign-off of the
-result had not finished when this record was written.
+alone does not win it back. The second round ended at setup -19.6 ps (TNS
+-63.3 ps), hold +10.1 ps and no slew miss (1,102 s and 1,189 s for the two
+rounds), and the final stage, now reading the SPEF first, reported the same
+-19.6 ps. The GDS stream gave no joined-path warning. The sign-off command
+on the result (``--only routing,drc,lvs,slack,electrical,clocks``, from the
+checkout of 9003068, so with R18's pending list)::
+
+    PASS  lvs          7 of 7 items passed
+    FAIL  electrical   13 of 14 items passed   (only its pending row, which nothing fails under)
+    OPEN  slack        41 of 42 items passed   (setup -20.1 ps at SS, 8 endpoints, -66.8 ps, disp_ready to dispatch's held registers)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+
+So routing, DRC and LVS pass with the fixed stage, and the LVS item's 14 M2
+wires were the lost patches.
 
 Sign-off
 --------
@@ -116,8 +129,8 @@ Sign-off
 - ``lvs``: 14 wires of the database missing from the GDS, all on M2; the
   GDS stream warned of 16 M2 wires whose end segment is a few nm long
   after a via, which KLayout's DEF reader joins. Reading the DEF with joined
-  paths left the same 14 missing. Whether the patches that the database
-  lost account for them was not traced.
+  paths left the same 14 missing; with the fixed ECO stage (above) the
+  warnings and the misses are gone.
 - ``crossings`` passed (8 of 8): the handshake gates on the core's own
   synchronized reset (694bbb8) are in a layout for the first time.
 - IR drop 1.99% on VDD and 1.65% on VSS, power 69.5 mW, 603,320 um of wire,

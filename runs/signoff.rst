@@ -108,3 +108,9 @@ power, ir     4/4,    pass, 69.5 mW; 1.99% on VDD and 1.65% on VSS
 Every other check passed as in R14. Routing, DRC and LVS had passed in R12,
 R14 and R15; their failures here come from the ECO stage's two
 rounds as R18 ran them.
+
+The fixed ECO stage (2131d80), run again on R18's routed database and checked
+with ``signoff run --only routing,drc,lvs,slack,electrical,clocks``, passed
+routing (6 of 6), DRC (3 of 3) and LVS (7 of 7), with setup at -20.1 ps at SS
+(8 endpoints, on the same ``disp_ready`` paths) and no slew miss
+(``runs/r18_chain_order.rst``).

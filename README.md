@@ -43,19 +43,19 @@ release run. The sign-off command, run on it with `--record`, ended:
   slew are met.
 - `routing`, `drc` and `lvs` failed because the ECO stage wrote its
   databases after extracting them, which drops the router's patches (7,287
-  corner spacing errors; R18's routed database before the stage passes the
-  routing check). Commit 2131d80 writes each round's database first; the LVS
-  item's 14 M2 wires missing from the GDS were not yet traced to that cause.
+  corner spacing errors, 14 M2 wires missing from the GDS). Commit 2131d80
+  writes each round's database first: the fixed stage, run again on R18's
+  routed database, passes routing (6 of 6), DRC (3 of 3) and LVS (7 of 7),
+  with setup at -20.1 ps (8 endpoints) and hold at +10.1 ps.
 - `slack`: setup -18.6 ps (6 endpoints) on the `disp_ready` input into
   dispatch's `held` registers; hold met at +10.1 ps.
 - `crossings` passed: the handshake reset fix (694bbb8) is in a layout.
 
 Commits after R18 (2fb0b83 to the head) fix the ECO stage's patches and its
 reading of the mean clock arrival, the final stage's report, and global
-route's legalization reach. The fixed ECO stage's first round, run again on
-R18's routed database, passes the sign-off routing check (6 of 6); no whole
-run has been made with these commits yet. The next step is one `make
-signoff` from a clean checkout of the head.
+route's legalization reach. The fixed ECO stage was run again on R18's
+routed database (above); no whole run has been made with these commits yet.
+The next step is one `make signoff` from a clean checkout of the head.
 
 The table gives the requirements' targets against R14, the release run, and
 R18, the latest whole sign-off run.
@@ -73,9 +73,9 @@ R18, the latest whole sign-off run.
 | SLVT share | at most 25% | 0% | 0% | met |
 | Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500; the same RTL and floorplan check | met within 1 point |
 | Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | 0 misplaced | met |
-| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | corner spacing and via enclosure classes after the ECO stage (fixed at 2131d80, not yet rerun) | open |
-| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um; 1,104 of 3,312 M7 tracks free | 7,287 corner spacing errors after the ECO stage, 0 in its routed database (602,770 um) | open |
-| LVS (wires traced to pins) | the sign-off check | pass | 14 M2 wires of the database missing from the GDS | open |
+| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | corner spacing and via enclosure classes after the ECO stage; pass (3 of 3) with the fixed stage rerun on R18's routed database | met on the rerun |
+| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um; 1,104 of 3,312 M7 tracks free | 7,287 corner spacing errors after the ECO stage; pass (6 of 6, about 603,000 um) with the fixed stage rerun | met on the rerun |
+| LVS (wires traced to pins) | the sign-off check | pass | 14 M2 wires missing from the GDS; pass (7 of 7) with the fixed stage rerun | met on the rerun |
 | Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.99% and 1.65% | met |
 | Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.5 mW | |
 | Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 46.5 ps, port registers within 24.5 ps, SRAM pins within 14.0 ps, 1,204 hold buffers; CLOCK TREE PASS, and on the final database | met in R18 |
@@ -158,10 +158,9 @@ What is open:
   `held` registers, which the placement put beside the tag about 200 um
   from the port and the tree clocks about 30 ps ahead of the mean
   (`signoff/pending`).
-- Routing, DRC and LVS of R18, which the ECO stage broke by writing its
-  databases after extraction. The fix (2131d80) and the stage's other
-  fixes since R18 have not been through a whole run; the LVS item's 14 M2
-  wires were not traced to the lost patches.
+- A whole run of the head: routing, DRC and LVS pass on the rerun of the
+  fixed ECO stage on R18's routed database, but the commits since R18 have
+  not been through one `make signoff` from a clean checkout.
 - The global-route correlation: R18 reads mean -15.7 ps, sigma 16.8 ps and
   138 of the worst 1,000 endpoints beyond 30 ps. Three changes of the
   estimate have been measured (the fitted layer RC table of R10, its

@@ -104,6 +104,7 @@ checkout of 9003068, so with R18's pending list)::
     OPEN  slack        41 of 42 items passed   (setup -20.1 ps at SS, 8 endpoints, -66.8 ps, disp_ready to dispatch's held registers)
     PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed
+    FAIL  clocks       16 of 17 items passed   (only its pending row, which nothing fails under)
 
 So routing, DRC and LVS pass with the fixed stage, and the LVS item's 14 M2
 wires were the lost patches.

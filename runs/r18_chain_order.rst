@@ -6,8 +6,8 @@ commit cc79e3f, whose placement stage is unchanged since) through the flow of
 commit 9003068: the tree stage with late gates tapped higher and the scan
 chains ordered by clock leaf, global route with slew repair on the scan
 enable, and the two-round ECO stage. The stages ran by hand in a folder of
-their own, with the committed scripts of a clean clone of 9003068
-(``/var/cache/helicon-grf/r18_rest.sh``, not part of the project), and the
+their own, with the committed scripts of a clean clone of 9003068 called as
+the recipes of ``flow/flow.mk`` call them, at the same thread counts, and the
 whole sign-off command ran on the result with ``--record``, followed by the
 project's own checks and the flow tables, as ``make signoff`` runs them. It
 is not a release run: it was not made by one ``make signoff`` from a clean

@@ -43,7 +43,7 @@ $(eval $(call content_stamp,tech,flow/tech/make_tech.py flow/tech/layer_rc.tcl f
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk flow/constraints/func.sdc $(FLOW_BUILD)/tech/dont_use.txt,$(VERILOG_TOP_PARAMS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(SESSION_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/2_floorplan.odb $(SESSION_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_gates.tcl flow/tables/guard_bands.tcl))
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/hold_guard.tcl flow/scripts/scan_reorder.tcl flow/tables/guard_bands.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/hold_guard.tcl flow/scripts/scan_reorder.tcl flow/scripts/useful_skew.tcl flow/tables/guard_bands.tcl))
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb $(SESSION_FILES) flow/scripts/groute.tcl flow/scripts/hold_guard.tcl flow/tables/guard_bands.tcl))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/4_groute.odb $(SESSION_FILES) flow/scripts/route.tcl))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(SESSION_FILES) flow/scripts/extract.tcl flow/scripts/eco.tcl))

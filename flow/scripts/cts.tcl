@@ -213,6 +213,16 @@ foreach pass {1 2} {
     detailed_placement
 }
 
+# Clock the registers that input ports reach short of the guard band later, where they are early and what they
+# launch has the slack (useful_skew.tcl)
+source flow/tables/guard_bands.tcl
+source flow/scripts/useful_skew.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+delay_port_captures $block $guard_band(cts)
+detailed_placement
+
 # Order each scan chain by clock leaf, so that the shift paths need fewer hold buffers (scan_reorder.tcl)
 source flow/scripts/scan_reorder.tcl
 reorder_scan_chains $block $report_dir/3_scan_chains.csv $report_dir/4_scan_chains.csv

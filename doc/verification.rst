@@ -107,10 +107,11 @@ Mutants
 The sign-off command draws mutants from the RTL as Yosys reads it and
 requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
 drawn in control logic. On the current RTL the bench catches 29 of 30
-over all modules and 20 of 20 in control logic (the whole sign-off run on
-R12). Two further mutants were
-proved equivalent, and one was set aside without proof by the check's rule
-for RAM pins and scan mode.
+over all modules and 19 of 20 in control logic (the whole sign-off run on
+R18). Both survivors of that draw are shown below to be invisible at the
+ports by a proof. In earlier draws two further mutants were proved
+equivalent, and one was set aside without proof by the check's rule for
+RAM pins and scan mode.
 
 A mutant that forced ``fetch_valid`` to 1 where assembly forms the
 position flag of the vertex read at the macros survived the 10-cycle
@@ -191,6 +192,34 @@ bound of 3 and against a copy of fetch that lets a read take five indices,
 and passes only because both runs fail. The proof is not part of CI, and the
 sign-off command's mutant check, which has no such proof, still counts the
 mutant as surviving.
+
+Survivor 97 of the mutant check ties ``enable_when_ready`` of assembly's
+``g_setup[15]`` to 1. This is the copy of ``take_when_ready`` at one of the
+16 setup clock gates, and the gate then loads its 64 bits of ``setup_data``
+in every cycle with ``setup_ready`` high, also when no beat is taken. The
+interface holds the payload while valid is 1 and ready is 0 (Helicon-GRF
+interface, Ports), and setup can read it only while valid is 1.
+``make formal`` proves by k-induction (SymbiYosys with Yices, depth 4) that
+setup cannot see the mutant. The miter holds assembly as written against
+the mutated copy. Every input is free and shared by both copies, the clock
+included, and the only assumption is that reset is asserted before the
+first clock edge. Assembly's own assertions are removed from both copies,
+because the mutant breaks the gate check. After reset both copies drive the
+same ``setup_valid`` in every cycle, and the same ``setup_data``,
+``setup_vertex``, ``setup_draw_end`` and ``setup_tile_end`` in every cycle
+with ``setup_valid`` at 1. Every other output of assembly also agrees, the
+vertex handle in the cycles that read a vertex. The clock gates are
+modelled with their latch, so the solver takes two steps per clock cycle.
+Induction closes after one step. It needs the state of both copies to be
+equal (the items only where valid, because they have no reset), every
+gate's copies of take to equal take, and the gate registers to be equal
+while ``setup_valid`` is 1. The proof takes about 12 seconds, and ABC's
+``pdr`` proves the same miter in about 4 minutes. ``make formal-broken``
+runs the miter against a copy that ties ``enable_when_held`` of
+``g_setup[15]`` to 1, which loads the gate while a beat is held. It passes
+only because the ``setup_data`` compare fails at step 11 (the sixth clock
+edge). The proof is not part of CI, and the mutant check still counts
+survivor 97 as surviving.
 
 Reset simulation
 ----------------

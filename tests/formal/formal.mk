@@ -1,27 +1,44 @@
 # Formal proofs
 
 FORMAL_BUILD ?= build/formal
-FORMAL_PROOFS := fetch_push_count
+FORMAL_PROOFS := fetch_push_count assembly_payload
+FORMAL_COPIES = $(FORMAL_BUILD)/assembly_copies
 FORMAL_SBY = env -i PATH="$(PATH)" HOME= $(if $(1),FORMAL_MUTATED=$(abspath $(1))) sby -f
 
-.PHONY: formal formal-broken
+.PHONY: formal formal-broken formal-assembly-copies
 
-formal:
+# Copies of assembly for the setup payload miter, renamed to assembly_mutant. Each ties one of group 15's
+# copies of take to 1 where the gate enable selects it, which is the net stuck at 1. The ready copy is
+# survivor 97 of the sign-off command's mutant check, and the held copy changes the payload while it is held.
+formal-assembly-copies:
+	@mkdir -p $(FORMAL_COPIES)
+	@for copy in ready held; do \
+	  sed -e 's/^module assembly (/module assembly_mutant (/' \
+	      -e "s/^\( *assign enable = setup_ready ? .*\)enable_when_$$copy\b/\1(group == 15 || enable_when_$$copy)/" \
+	      rtl/assembly.sv > $(FORMAL_COPIES)/assembly_$$copy.sv; \
+	  grep -q '^module assembly_mutant (' $(FORMAL_COPIES)/assembly_$$copy.sv \
+	    && [ $$(grep -c "(group == 15 || enable_when_$$copy)" $(FORMAL_COPIES)/assembly_$$copy.sv) = 1 ] \
+	    || { echo "FORMAL FAIL: assembly_$$copy.sv not mutated"; exit 1; }; \
+	done
+
+formal: formal-assembly-copies
 	@command -v sby > /dev/null && command -v yosys-smtbmc > /dev/null && command -v yices-smt2 > /dev/null \
 	  || { echo "FORMAL FAIL: sby, yosys-smtbmc or yices-smt2 not found"; exit 1; }
 	@mkdir -p $(FORMAL_BUILD)
 	@for proof in $(FORMAL_PROOFS); do \
 	  echo "formal: $$proof"; \
-	  $(call FORMAL_SBY) -d $(FORMAL_BUILD)/$$proof tests/formal/$$proof.sby prove > $(FORMAL_BUILD)/$$proof.log 2>&1; \
+	  $(call FORMAL_SBY,$(FORMAL_COPIES)) -d $(FORMAL_BUILD)/$$proof tests/formal/$$proof.sby prove > $(FORMAL_BUILD)/$$proof.log 2>&1; \
 	  if grep -qx 'PASS.*' $(FORMAL_BUILD)/$$proof/status 2>/dev/null; then echo "formal: $$proof PASS"; \
 	  else tail -5 $(FORMAL_BUILD)/$$proof.log; echo "FORMAL FAIL: $$proof"; exit 1; fi; \
 	done
 	@echo "FORMAL PASS"
 
-# Passes only when every proof fails against a wrong bound and against a broken copy of its RTL
-formal-broken:
+# Passes only when the push count proof fails against a wrong bound and against a broken copy of fetch,
+# and the setup payload miter fails on the payload compare against the held copy of assembly
+formal-broken: formal-assembly-copies
 	@command -v sby > /dev/null && command -v yosys-smtbmc > /dev/null && command -v yices-smt2 > /dev/null \
-	  || { echo "FORMAL FAIL: sby, yosys-smtbmc or yices-smt2 not found"; exit 1; }
+	  && command -v yosys-abc > /dev/null \
+	  || { echo "FORMAL FAIL: sby, yosys-smtbmc, yices-smt2 or yosys-abc not found"; exit 1; }
 	@mkdir -p $(FORMAL_BUILD)/broken
 	@sed 's/assign read_room = 3.d4 - /assign read_room = 3'"'"'d5 - /' rtl/fetch.sv > $(FORMAL_BUILD)/broken/fetch.sv
 	@! cmp -s rtl/fetch.sv $(FORMAL_BUILD)/broken/fetch.sv || { echo "FORMAL FAIL: fetch.sv not broken"; exit 1; }
@@ -33,6 +50,13 @@ formal-broken:
 	    echo "formal-broken: fetch_push_count $$task failed as it must"; \
 	  else tail -5 $(FORMAL_BUILD)/fetch_push_count_$$task.log; echo "FORMAL FAIL: fetch_push_count $$task did not fail"; exit 1; fi; \
 	done
+	@echo "formal-broken: assembly_payload broken_held"
+	@$(call FORMAL_SBY,$(FORMAL_COPIES)) -d $(FORMAL_BUILD)/assembly_payload_broken_held tests/formal/assembly_payload.sby broken_held \
+	  > $(FORMAL_BUILD)/assembly_payload_broken_held.log 2>&1; \
+	dir=$(FORMAL_BUILD)/assembly_payload_broken_held; \
+	if grep -qx 'FAIL.*' $$dir/status 2>/dev/null && grep -q 'failed assertion assembly_payload\.data_equal' $$dir/logfile.txt; then \
+	  echo "formal-broken: assembly_payload broken_held failed as it must, $$(grep -o 'data_equal .* step [0-9]*' $$dir/logfile.txt | head -1)"; \
+	else tail -5 $(FORMAL_BUILD)/assembly_payload_broken_held.log; echo "FORMAL FAIL: assembly_payload broken_held did not fail on data_equal"; exit 1; fi
 	@echo "FORMAL BROKEN PASS"
 
 # Primitive store pending mark, bounded model check under the builder's order and region limit.

@@ -490,7 +490,10 @@ Each Liberty file is written in a session that loads only its own corner,
 because a session with several corners gives every view the slow clock to
 output. The arcs leave out the delay of the clock pin's driving cell, so
 your own clock driver's delay adds to them, and the constraints' 10 fF
-port loads, so your own loads add to them too. ``make liberty-check`` times
+port loads, so your own loads add to them too. Each output table is timed
+again on the flat block at seven port loads from 0 to 92 fF, because the
+model's own tables leave the route from the port's driving cell out of the
+load's delay. ``make liberty-check`` times
 every port of the flat block and of each view alone and requires agreement
 within 1% or 0.5 ps. On run R14 the slow view agreed on all 5,544 figures;
 the fast view missed on one, the clock-to-output fall of

@@ -235,7 +235,15 @@ compared: the block bounds those ports with a latency-free maximum delay, which
 a Liberty arc cannot carry, so the view counts them from the clock pin less the
 clock latency and is optimistic by about that latency (R12: 355 ps for `rst_n`
 at the slow corner). The model is written without the constraints' port loads,
-which write_timing_model would otherwise put into every output arc once more. `make liberty-check-broken` makes the clock-to-output
+which write_timing_model would otherwise put into every output arc once more.
+write_timing_model adds a port's load through the table of the cell that
+drives the port, so the route from that cell to the port never sees the load
+(R18: 5.1 ps short at `disp_data[58]` with 10 fF at the fast corner, behind
+1.25 kOhm of route). `flow/scripts/views_liberty.tcl` therefore times every
+output of the block again at seven port loads from 0 to 92 fF, rereading the
+SPEF after each load, and rewrites each output table from the model's own
+no-load figure plus the block's change under load, with the block's slew at
+the port. `make liberty-check-broken` makes the clock-to-output
 tables of `disp_valid` and the setup constraints of `ret_valid` 3% larger in
 copies of the slow view, and passes only if the check fails on each and names
 the pin.

@@ -170,13 +170,12 @@ What is open:
 - `make liberty-check` misses two fast-corner figures of `disp_data[58]`
   by about 0.4 ps beyond its 1% (R14: one figure by 0.02 ps); the cause in
   the timing model was not traced.
-- The survivor 97 of the mutant check: assembly's gate-15 copy of
-  `take_when_ready` stuck at 1 loads that gate's 64 output registers when
-  no beat is taken, which changes `setup_data` only in cycles where
-  `setup_valid` is low or a beat has just been taken; the interface holds
-  the payload only while valid is high and ready low, so no legal port
-  observation shows it. An assertion catches it in simulation, but the
-  mutant check reads the RTL without assertions. No proof was made.
+- The survivor 97 of the mutant check (assembly's gate-15 copy of
+  `enable_when_ready` stuck at 1) still counts as surviving in the sign-off
+  command's mutant check. `make formal` now proves by k-induction that
+  setup cannot see it: after reset both copies drive the same
+  `setup_valid`, and the same payload whenever it is high
+  (`doc/verification.rst`, Mutants). The proof is not part of CI.
 - The integration notes (`doc/integration.rst`) keep R14's figures.
 
 ## Using it

@@ -596,17 +596,77 @@ Targets), and the script passes only when none lies beyond. The pairs go to
      - 15.2
      - 65.3
      - 103
+   * - R18, table fitted on R14
+     - -15.7
+     - 16.8
+     - 60.4
+     - 138
 
-The latest report is run R14's (``runs/tables/r14_gr_correlation.txt``),
-on 63,420 instances and 64,753 nets. Global route read 11.0 ps more slack
-than extraction on average, and 897 of the 1,000 endpoints lay within
-30 ps, so the target is missed. In run R10 the misses lay in dispatch,
-where long M6 and M7 feeds from x1 drivers carried 1.45 times the estimated
+Run R14's report (``runs/tables/r14_gr_correlation.txt``) read 11.0 ps
+more slack at global route than extraction on average, with 897 of the
+1,000 endpoints within 30 ps. In run R10 the misses lay in dispatch, where
+long M6 and M7 feeds from x1 drivers carried 1.45 times the estimated
 capacitance, most of it coupling, and the fanout-10 buffer trees of
-``read_group`` carried twice the estimated vias; R14's misses were not
-sorted by class. Two changes of the estimate have been measured, the fitted
-table of R10 and its calibration from R11; the table remade from R14 is the
-third and first takes effect in the next run.
+``read_group`` carried twice the estimated vias. Three changes of the
+estimate have been measured: the fitted table of R10, its calibration from
+R11, and the table remade from R14, first used in R18.
+
+R18's report (``runs/tables/r18_gr_correlation.txt``) turned the mean
+round to -15.7 ps, global route now reading less slack than extraction,
+with a sigma of 16.8 ps and 138 endpoints beyond 30 ps. Its misses were
+sorted by class with ``scripts/probes/wire_cap.tcl`` and
+``scripts/probes/wire_cap_compare.py``, which sample the wire capacitance
+of up to 300 nets in each class of pin count on the global route database
+(estimated from its guides) and on the routed database (from the tables'
+SPEF), in ``runs/tables/r18_wire_cap.txt``:
+
+.. list-table:: Wire capacitance at global route over extraction, run R18
+   :header-rows: 1
+
+   * - Nets
+     - Pins
+     - Sampled
+     - Median ratio
+     - Ratio of sums
+   * - signal
+     - 2
+     - 162
+     - 2.17
+     - 1.34
+   * - signal
+     - 3 to 8
+     - 600
+     - 1.29 to 1.33
+     - 1.22 to 1.27
+   * - signal
+     - 9 and more
+     - 557
+     - 1.11 to 1.18
+     - 1.10 to 1.14
+   * - clock
+     - 2
+     - 48
+     - 2.14
+     - 1.45
+   * - clock
+     - more than 16 (leaves)
+     - 298
+     - 1.30
+     - 1.28
+
+The layer table is fitted on routed wire, so its capacitance per micron is
+right, and the excess is wire length: the guides of a net run from gcell
+centre to gcell centre, and a net inside one or two gcells gets about twice
+its routed length. The clock tree shows the same excess. On R18's databases
+``scripts/probes/clock_groups.tcl`` gives the free registers' mean latency
+at the slow corner as 424.7 ps at global route and 398.5 ps extracted, and
+the gated registers' as 437.6 and 428.5 ps, so the free registers came out
+26 ps earlier than estimated and the gated ones 9 ps. Of the 1,000 endpoints, 436 are commit's ``returned`` registers, fed
+by one enable through a buffer tree, whose worst path starts at a
+different register at global route than after extraction, and they carry
+a mean of -27 ps. A per-layer table cannot take out an excess that depends
+on a net's extent in gcells, so the target stays in ``signoff/pending``
+with R11's figure (84 beyond 30 ps) as the best.
 
 Clock tree
 ----------
@@ -647,6 +707,22 @@ at the slow corner:
    early, rounded to the nearest.
 #. A second pass adds one where the first fell short. A gate whose
    registers are still late is reported.
+
+Registers that an input port of ``clk`` reaches with setup slack under the
+stage's guard band are then clocked later where the tree has them early
+(``flow/scripts/useful_skew.tcl``). The input budgets count from the mean
+register latency, so a capture register ahead of the mean loses that much
+of its port's budget. Each such register gets one ``BUFx4`` before its
+clock pin for every 20 ps of slack that it lacks, rounded up, but no more
+than keeps it within 40 ps after the mean and leaves the paths that it
+launches at the guard band. Registers on one leaf net with the same
+number of stages share a chain. The hold repair that follows covers the
+margin that their input paths lose. In run R18 dispatch's ``held``
+registers stood next to the clock port, the earliest on the tree, and the
+``disp_ready`` paths into them were the only endpoints within 30 ps at
+sign-off (-20.1 ps). On R18's tree database the step put 14 of them on 4
+buffers, two stages each, and the stage's worst setup slack went from
+-1.8 to +50.8 ps.
 
 The scan chains are then ordered by clock leaf between their first and
 last units (``flow/scripts/scan_reorder.tcl``, `Floorplan

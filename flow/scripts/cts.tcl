@@ -288,5 +288,13 @@ foreach clock_name {clk hclk} {
         report_clock_latency -clocks $clock_name -scenes $corner -digits 1 >> $clock_report
     }
 }
+# Report the worst slew at the clock gates' clock pins, which the tapping rounds load
+set worst_gate_slew 0.0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+    if {$slew > $worst_gate_slew} { set worst_gate_slew $slew }
+}
+puts [format "cts: worst clock gate clock pin slew %.1f ps, estimated" $worst_gate_slew]
 report_design_area
 puts "cts: run time [expr {[clock seconds] - $stage_start}] s"

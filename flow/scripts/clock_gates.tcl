@@ -76,23 +76,26 @@ proc clock_parent_net {net} {
 # balance_clock_gates afterwards. One level a round: a trial that moved each gate at once to the net whose nearest
 # load arrived early enough put 110 gates on the tree's top nets in its second round, whose added wire then made
 # gates up to 179 ps late.
-# A gate is tapped only onto a net that keeps within a leaf cluster's size, at most retap_net_loads loads with the
-# gate within retap_reach_um of one of them. In runs R19 and R20 three rounds put 36 of the tag's gates on the
-# output of a delay buffer ahead of the gate tree, spread over 57 x 31 um, and their clock pins reached 385 to
-# 405 ps of slew at the slow corner after routing, against the limit of 320.
+# A gate is tapped only onto a net with fewer than retap_net_loads loads, the latest gates first. In runs R19 and
+# R20 three rounds put 36 of the tag's gates on the output of a delay buffer ahead of the gate tree, spread over
+# 57 x 31 um, and their clock pins reached 385 to 405 ps of slew at the slow corner after routing, against the
+# limit of 320. A trial that also kept each gate within 20 um of a pin of the net (R21) left assembly's output
+# gates 10 and 11 untapped, and their registers 62 ps after the mean at the tree stage.
 set retap_net_loads 16
-set retap_reach_um 20
 
 proc retap_late_gates {block round} {
-    global clock_gate_delay_step_ps retap_net_loads retap_reach_um
+    global clock_gate_delay_step_ps retap_net_loads
     lassign [clock_gate_latencies] free_mean by_gate
-    set dbu [$block getDbUnitsPerMicron]
     set retapped 0
     set stuck {}
     set crowded {}
+    set late_gates {}
     dict for {gate_name latencies} $by_gate {
         set late [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $free_mean}]
-        if {$late <= $clock_gate_delay_step_ps / 2} continue
+        if {$late > $clock_gate_delay_step_ps / 2} { lappend late_gates [list $gate_name $late] }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $late_gates] {
+        lassign $entry gate_name late
         set gate [$block findInst $gate_name]
         set clock_pin [$gate findITerm CLK]
         set parent [clock_parent_net [$clock_pin getNet]]
@@ -100,15 +103,7 @@ proc retap_late_gates {block round} {
             lappend stuck [format "%s %+.1f" $gate_name $late]
             continue
         }
-        # Keep the parent net within a leaf cluster's size
-        lassign [$gate getLocation] gate_x gate_y
-        set reach ""
-        foreach iterm [$parent getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-            if {$reach eq "" || $distance < $reach} { set reach $distance }
-        }
-        if {[llength [$parent getITerms]] > $retap_net_loads || $reach > $retap_reach_um} {
+        if {[llength [$parent getITerms]] > $retap_net_loads} {
             lappend crowded [format "%s %+.1f" $gate_name $late]
             continue
         }
@@ -119,7 +114,7 @@ proc retap_late_gates {block round} {
     puts [format "cts: gate tapping round %d: free registers' mean %.1f ps at the slow corner; %d gates tapped one level higher" \
         $round $free_mean $retapped]
     foreach entry $stuck { puts "cts: gate tapping round $round: late, with no higher level to tap, by ps: $entry" }
-    foreach entry $crowded { puts "cts: gate tapping round $round: late, with the level above too full or too far, by ps: $entry" }
+    foreach entry $crowded { puts "cts: gate tapping round $round: late, with the level above full, by ps: $entry" }
     return $retapped
 }
 

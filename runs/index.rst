@@ -182,6 +182,33 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0 (router); sign-off routing check failed after the ECO stage
      - 7,018
+   * - `R19 <r20_useful_skew.html>`__
+     - 694bbb8, clean ``make signoff`` of d792a12
+     - GDS; sign-off command stopped
+     - +31.1 (placed), +16.4 (tree), +17.5 (global route), +0.7 (after ECO)
+     - -, -, -, 0.0
+     - -, -, -, +10.0
+     - 0
+     - 0 (router)
+     - 7,018
+   * - `R20 <r20_useful_skew.html>`__
+     - 694bbb8, clean ``make signoff`` of 564fd4b
+     - GDS and whole sign-off
+     - +31.1 (placed), +29.0 (tree), +29.8 (global route), +5.7 (after ECO), +5.7 (sign-off)
+     - -, -, -, 0.0, 0.0
+     - -, -, -, +10.2, +9.7
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 7,018
+   * - `R21 <r20_useful_skew.html>`__
+     - 694bbb8, clean ``make signoff`` of f421015
+     - clock tree (stopped in global route)
+     - not recorded; judged on the tree check
+     - -
+     - -
+     - -
+     -
+     - 7,018
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

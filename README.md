@@ -202,7 +202,7 @@ passed and failed counts. Other targets:
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | Flow stages, each saving a database under `build/flow`; `eco` repairs the routed database on its extracted wires, and `final` writes the database, DEF, netlist, SPEF and GDS to `build/flow/final` |
 | `make scan-sim`, `make scan-sim-broken` | Scan shift simulation of the final netlist, and its run on a broken chain |
-| `make formal`, `make formal-broken` | k-induction proof that fetch's push count never exceeds 4, and its runs on a wrong bound and a broken fetch |
+| `make formal`, `make formal-broken` | k-induction proofs that fetch's push count never exceeds 4 and that assembly's gate-15 copy of `enable_when_ready` stuck at 1 (mutant survivor 97) cannot be seen at the setup port, and their runs on a wrong bound, a broken fetch and a copy that holds its payload, each of which must fail (outside CI) |
 | `make formal-pending` | 40-step bounded check that the primitive store's mutated pending mark cannot make assembly read a buffered row (about 80 minutes, outside CI), with its expected failures on an early commit and on rows past the region limit |
 | `make reset-sim`, `make reset-sim-broken` | Four-state reset simulation of the RTL, and its runs on broken RTL |
 | `make rc-table`, `make guard-bands`, `make gr-correlation` | Flow tables from the routed database before the ECO stage; `make signoff` runs them on copies of the stage databases, so that no stage runs again |

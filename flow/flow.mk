@@ -18,7 +18,7 @@ TIMED     = /usr/bin/time -f '$(1): %e s, peak %M KB' -a -o $(FLOW_LOGS)/runtime
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SESSION_FILES := flow/scripts/session.tcl flow/constraints/func.sdc $(FLOW_TECH) flow/tech/layer_rc.tcl
 
-.PHONY: tech synth floorplan place cts groute route eco final check-floorplan signoff-early flow-clean FORCE
+.PHONY: tech synth floorplan place cts groute route eco eco-vt final check-floorplan signoff-early flow-clean FORCE
 
 tech: $(FLOW_TECH)
 synth: $(FLOW_NETLIST)
@@ -28,6 +28,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/4_groute.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
 final: $(FLOW_FINAL)/helicon_grf.gds
 
 # Write a stamp with the hash of a stage's inputs, touching it only when the hash changes,
@@ -47,7 +48,8 @@ $(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_place.odb $(SESSION_FILES) flow/
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb $(SESSION_FILES) flow/scripts/groute.tcl flow/scripts/hold_guard.tcl flow/tables/guard_bands.tcl))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/4_groute.odb $(SESSION_FILES) flow/scripts/route.tcl))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(SESSION_FILES) flow/scripts/extract.tcl flow/scripts/eco.tcl))
-$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_eco.odb $(SESSION_FILES) flow/scripts/final.tcl flow/scripts/stream_gds.py))
+$(eval $(call content_stamp,eco_vt,$(FLOW_BUILD)/5_eco.odb $(SESSION_FILES) flow/scripts/eco_vt.tcl))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_eco_vt.odb $(SESSION_FILES) flow/scripts/final.tcl flow/scripts/stream_gds.py))
 
 # Fail a stage whose constraints name an object that does not exist
 define stage_log_check
@@ -118,6 +120,12 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sha
 		$(call TIMED,eco) openroad -threads 8 -no_init -exit flow/scripts/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
 	$(call stage_log_check,eco_1)
 	$(call stage_log_check,eco)
+
+# Threshold-voltage closure on the repaired database, with no wire touched
+$(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_STAMPS)/eco_vt.sha
+	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) \
+		$(call TIMED,eco_vt) openroad -threads 8 -no_init -exit flow/scripts/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/eco_vt.log
+	$(call stage_log_check,eco_vt)
 
 # Final database, DEF, netlist, extraction and GDS
 $(FLOW_FINAL)/helicon_grf.gds: $(FLOW_STAMPS)/final.sha

@@ -2,7 +2,7 @@
 
 set stage_start [clock seconds]
 source flow/scripts/session.tcl
-read_db $flow_build/5_eco.odb
+read_db $flow_build/5_eco_vt.odb
 set final_dir $flow_build/final
 file mkdir $final_dir
 set report_dir $flow_build/reports

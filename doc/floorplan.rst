@@ -499,7 +499,23 @@ pins of untouched registers beside unchanged cells). Fill goes back in, and the 
 creates are timed without wires until then, so the result is judged only on
 that extraction.
 
-``make final`` reads ``5_eco.odb`` and writes the final database, DEF and netlist to
+``make eco-vt`` then closes what the ECO stage leaves without touching a wire
+(``flow/scripts/eco_vt.tcl``). A resize moves a cell and reroutes its nets, and
+on a long net the new route can be slower than the estimate that chose the
+resize: in R22 the first round upsized the far load of a 100 um net from the
+queue to the tag's lookup compare, and after its reroute that buffer's arc
+grew from 89.5 to 125.4 ps (setup -4.8 to -17.9 ps), which the second round's
+sizing could not take back. The stage reads ``5_eco.odb`` and the ECO stage's
+last extraction, and swaps the combinational RVT cells on the worst path to
+each endpoint under +10 ps to the LVT cell of the same outline, pass by pass,
+until setup reaches +10 ps or no RVT cell is left on such a path. Registers,
+clock gates and clock-net cells are left alone. A swap keeps every pin shape,
+so the extraction stays exact. Each swap that leaves hold through the cell
+under 10 ps at the fast corner, with the scan enable free, is undone. The
+stage writes ``5_eco_vt.odb`` without extracting in its session, so the
+router's patches stay.
+
+``make final`` reads ``5_eco_vt.odb`` and writes the final database, DEF and netlist to
 ``build/flow/final``, extracts the wires with the platform's OpenRCX rules and
 reports timing on them, and streams ``helicon_grf.gds`` with KLayout. The
 stream reads the DEF with the platform's layer map and absolute LEF paths,

@@ -78,6 +78,11 @@ routing. ``make`` alone stops after placement.
      - ``eco/routed.spef``, ``5_eco.odb``, ``eco/repaired.spef``
      - 4, then 8
      - 49 s, then 2,003 s in two rounds (R18)
+   * - ``make eco-vt``
+     - ``eco_vt.tcl``
+     - ``5_eco_vt.odb``
+     - 8
+     - 209 s (trial on R22's first ECO round)
    * - ``make final``
      - ``final.tcl``, then ``stream_gds.py`` in KLayout
      - ``final/helicon_grf.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
@@ -143,8 +148,10 @@ that writes a new database reruns the stages after it.
      - ``4_groute.odb``, the session files and ``route.tcl``
    * - eco
      - ``5_route.odb``, the session files, ``extract.tcl`` and ``eco.tcl``
+   * - eco_vt
+     - ``5_eco.odb``, the session files and ``eco_vt.tcl``
    * - final
-     - ``5_eco.odb``, the session files, ``final.tcl`` and ``stream_gds.py``
+     - ``5_eco_vt.odb``, the session files, ``final.tcl`` and ``stream_gds.py``
 
 The session files are ``session.tcl``, ``func.sdc``, ``tech/tech.tcl`` and
 ``flow/tech/layer_rc.tcl``. A change to the functional constraints

@@ -50,17 +50,19 @@ read_sdc flow/constraints/func.sdc
 lassign [::clock_arrival::measure clk] name pins means
 if {![dict size $pins]} { error "clock_tree_check: clk reaches no register through a propagated tree" }
 
-# Registers on a path from or to a data port of clk
+# Registers on a path from or to a data port of clk. The scan chains' inputs and outputs count, because the
+# sign-off command's port window counts the registers at the chain ends in the functional mode too: in runs R20 and
+# R22 its only registers beyond the window were chain heads behind late tag clock gates, which this check left out.
 set data_inputs {}
 foreach port [get_ports -filter "direction == input"] {
     set port_name [get_name $port]
-    if {$port_name in {clk hclk rst_n hresetn scan_en} || [string match scan_* $port_name] || [string match ahb_* $port_name]} continue
+    if {$port_name in {clk hclk rst_n hresetn scan_en} || [string match ahb_* $port_name]} continue
     lappend data_inputs $port
 }
 set data_outputs {}
 foreach port [get_ports -filter "direction == output"] {
     set port_name [get_name $port]
-    if {[string match scan_* $port_name] || [string match ahb_* $port_name]} continue
+    if {[string match ahb_* $port_name]} continue
     lappend data_outputs $port
 }
 set port_registers {}

@@ -311,8 +311,9 @@ test, an assertion or a check of the flow, which was run before any change.
 Cases from closure
 ------------------
 
-Reading runs R07 to R12 against the requirements gave the cases below. Each
-changes the design or the flow, and each names the check or run that covers
+Reading runs R07 to R12 against the requirements gave the cases below, and
+later runs added CL7 (R16), CL8 (R20 and R22) and CL9 (R22). Each changes
+the design, the flow or a check, and each names the check or run that covers
 it.
 
 .. list-table::
@@ -427,6 +428,33 @@ it.
      - The flag is dropped; the pins are placed at the floorplan stage.
      - A trial on R16's floorplan (+27.3 ps at placement, two
        timing-driven iterations in the log); runs R17 and R18
+   * - CL8
+     - The sign-off command's port window counts the registers at the scan
+       chains' ends in the functional mode, through ``scan_in`` and
+       ``scan_out``. The stitch takes chain heads by location, and several
+       are tag registers behind clock gates; in R20 and R22 the only
+       registers beyond the window were such heads behind late tag gates
+       (R22: chain 11's head +70.7 ps at SS, behind one of three gates that
+       the tapping left on a leaf net). The tree check left the scan ports
+       out and passed both runs.
+     - Open
+     - The tree check counts the chain ends as port registers. The fix of
+       the tree itself (chain ends taken from free registers near the mean,
+       or room for those gates on the level above) has not been run.
+     - ``make clock-tree-check`` on R22's databases after the run: 2,268
+       port registers as in sign-off, 1 beyond at the tree stage (+61.5 ps)
+       and 2 on the final database (+70.7 ps)
+   * - CL9
+     - The ECO stage's first round in R22 upsized the far load of a 100 um
+       net and legalization moved it; the net was routed again and the
+       buffer's arc grew from 89.5 to 125.4 ps, taking setup from -4.8 to
+       -17.9 ps. A round times its repairs on the old wires.
+     - Held; fixed in the flow
+     - A closure stage after the ECO stage swaps RVT cells on the paths
+       under +10 ps to their LVT twins of the same outline, which changes
+       no wire, and undoes a swap that leaves hold under 10 ps.
+     - A trial on R22's first ECO round (-17.9 to +10.4 ps, 34 swaps);
+       run R22 (+5.2 to +13.0 ps, 10 swaps, sign-off setup +13.0 ps)
 
 Findings of the model checker
 -----------------------------

@@ -209,6 +209,15 @@ RTL timing changes that decided nothing on its own.
      - -
      -
      - 7,018
+   * - `R22 <r22_vt_closure.html>`__
+     - 694bbb8, clean ``make signoff`` of 53c1cb2 to the ECO stage, then b59ee26 in the same build
+     - GDS and whole sign-off (clocks failed on 2 port registers)
+     - +31.1 (placed), +27.7 (tree), +32.2 (global route), -4.8 (routed), +5.2 (after ECO), +13.0 (after closure), +13.0 (sign-off)
+     - 0, 0, 0, -0.009, 0, 0, 0
+     - -4.7, +1.5, +12.5, -3.6, +10.0, +10.0, +9.3
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 7,018
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

@@ -387,8 +387,10 @@ tapped one level higher on its branch, in up to three rounds: in R15 the
 registers of 8 of assembly's 16 output gates came out 48 to 68 ps after the
 free registers' mean, which put 385 port registers outside the window, and on
 R15's placement the tapping brought every port register within 51 ps of the
-mean at the slow corner on estimated wires. A gate whose registers are still
-late is reported. The SRAM clock
+mean at the slow corner on estimated wires. A gate is moved only onto a net
+of fewer than 16 loads, the latest gates first, since in R19 and R20 three
+rounds put 36 tag gates on one buffer's output and their clock pins over the
+slew limit. A gate whose registers are still late is reported. The SRAM clock
 pins are hung on their own buffers as before, fed from the net above their
 nearest leaf, so they arrive with the registers around them.
 
@@ -418,7 +420,9 @@ Hold buffers at the tree stage              1,500        about two thirds of R12
 
 The groups that the check reports are the registers behind a clock gate
 (gated) and the others (free), the registers on a path from a data input or
-to a data output (port input, port output) and the others (inner), the SRAM
+to a data output (port input, port output; the scan chains' inputs and
+outputs count, as in sign-off's window, so the chain ends are port registers)
+and the others (inner), the SRAM
 clock pins and the gates' own clock pins. The mean is that of all registers of
 ``clk``, as for the port budgets.
 

@@ -707,7 +707,15 @@ at the slow corner:
    rounds; a net driven by a clock port's own buffer is never tapped. A
    trial that moved each gate at once to the net whose nearest load
    arrived early enough put 110 gates on the tree's top nets in its second
-   round, and their added wire made gates up to 179 ps late.
+   round, and their added wire made gates up to 179 ps late. A gate is
+   moved only onto a net of fewer than 16 loads, the latest gates first,
+   and a gate left late because the level above is full is reported: in
+   R19 and R20 the three rounds put 36 tag gates on one delay buffer's
+   output (303.6 ps of slew estimated at their clock pins, 23 sign-off
+   slew misses), and in R22 the worst gate pin slew at the stage was
+   108.7 ps. The stage prints that figure. R22 also showed the cost: three
+   tag gates of bank 0 stayed on a leaf net, and the head of scan chain 11
+   behind one of them missed sign-off's port window by 15.1 ps.
 #. For each gate, the mean latency of its registers is compared with the
    mean of the free registers, and one ``BUFx4`` (about 20 ps) is put
    before the gate's clock pin for every 20 ps by which its registers are

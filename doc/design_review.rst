@@ -432,8 +432,8 @@ it.
      - The sign-off command's port window counts the registers at the scan
        chains' ends in the functional mode, through ``scan_in`` and
        ``scan_out``. The stitch takes chain heads by location, and several
-       are tag registers behind clock gates; in R20 and R22 the only
-       registers beyond the window were such heads behind late tag gates
+       are tag registers behind clock gates; in R20 and R22 the worst
+       register beyond the window was such a head behind a late tag gate
        (R22: chain 11's head +70.7 ps at SS, behind one of three gates that
        the tapping left on a leaf net). The tree check left the scan ports
        out and passed both runs.

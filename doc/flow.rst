@@ -608,6 +608,16 @@ Targets), and the script passes only when none lies beyond. The pairs go to
      - 16.8
      - 60.4
      - 138
+   * - R20, table fitted on R18
+     - -0.2
+     - 12.8
+     - not kept
+     - 25
+   * - R22, table fitted on R18
+     - +0.7
+     - 12.2
+     - 65.1
+     - 21
 
 Run R14's report (``runs/tables/r14_gr_correlation.txt``) read 11.0 ps
 more slack at global route than extraction on average, with 897 of the
@@ -672,8 +682,9 @@ the gated registers' as 437.6 and 428.5 ps, so the free registers came out
 by one enable through a buffer tree, whose worst path starts at a
 different register at global route than after extraction, and they carry
 a mean of -27 ps. A per-layer table cannot take out an excess that depends
-on a net's extent in gcells, so the target stays in ``signoff/pending``
-with R11's figure (84 beyond 30 ps) as the best.
+on a net's extent in gcells, so the target stays in ``signoff/pending``.
+With the table fitted on R18, R20 and R22 came closest (R22: mean +0.7 ps,
+sigma 12.2 ps, 21 beyond 30 ps, ``runs/tables/r22_gr_correlation.txt``).
 
 Clock tree
 ----------

@@ -13,7 +13,9 @@ Every figure below that is measured on a layout names the run that made it.
 figures from the final database and its extraction into
 ``build/flow/reports/integration_figures.txt``, so you can take them again
 from the run whose views you use. The script stops with an error on any
-figure that it cannot find.
+figure that it cannot find. The figures below are from run R22. Release
+1.0's figures were from run R14, and the few that were not measured again
+on R22 are marked as R14's where they appear.
 
 Pins and edges
 --------------
@@ -21,11 +23,11 @@ Pins and edges
 Each interface has its pins on one edge, chosen from the data flow. The
 shader ports face the shader cluster on the north, and the vertex stream
 leaves east to setup, which is placed next to the block. The table gives the
-pins of run R14's final database (release 1.0). A span runs from the first pin centre to
+pins of run R22's final database. A span runs from the first pin centre to
 the last, measured from the die's west edge on the north and south edges and
 from its south edge on the east and west edges.
 
-.. list-table:: Pins of run R14
+.. list-table:: Pins of run R22
    :header-rows: 1
 
    * - Interface
@@ -176,7 +178,7 @@ pin of each of its registers, taken midway between the early and late
 arrival, in ``func`` with the extracted wires of the final database. The
 SRAM clock pins and the clock gates are not counted.
 
-.. list-table:: Insertion delay of run R14 (ps)
+.. list-table:: Insertion delay of run R22 (ps)
    :header-rows: 1
 
    * - Clock
@@ -188,42 +190,45 @@ SRAM clock pins and the clock gates are not counted.
      - Spread
    * - ``clk``
      - slow
-     - 10,525
-     - 414.2
-     - 365.0
-     - 513.7
-     - 148.6
+     - 10,524
+     - 405.7
+     - 372.4
+     - 477.9
+     - 105.5
    * - ``clk``
      - fast
-     - 10,525
-     - 260.7
-     - 221.3
-     - 342.4
-     - 121.1
+     - 10,524
+     - 253.0
+     - 229.7
+     - 294.7
+     - 65.0
    * - ``hclk``
      - slow
      - 94
-     - 238.2
-     - 235.8
-     - 240.7
-     - 4.9
+     - 145.1
+     - 142.2
+     - 148.2
+     - 6.0
    * - ``hclk``
      - fast
      - 94
-     - 151.0
-     - 148.5
-     - 153.2
-     - 4.7
+     - 80.0
+     - 77.2
+     - 82.8
+     - 5.6
 
 To balance the block at chip level, treat each clock pin as one sink with
 the mean insertion delay of its corner. Your registers that talk to the
 block should be clocked at the arrival at the block's pin plus that mean,
 because the port budgets count from the same mean. The spread is the
-block's own skew and is already in its timing. In run R14 the latest ``clk``
-registers are the ``setup_data`` port registers behind assembly's output
-clock gates, up to 98 ps after the mean at the slow corner, and 514 port
-registers failed the sign-off clock check's 55.6 ps window. The sign-off
-run's mean at the typical corner was 315.5 ps for ``clk`` and 182.1 ps for
+block's own skew and is already in its timing. In run R22 the latest
+``clk`` port register at the slow corner is
+``u_tag.g_bank[0].u_bank.g_entry[8].data[22]``, the head of scan chain 11,
+at 476.3 ps against the mean of 405.7 ps. Two of the 2,268 port registers
+lie beyond the sign-off clock check's 55.55 ps window at the slow corner,
+and the check fails there. It is met at the typical and fast corners, where
+the worst port register is 50.6 ps and 39.1 ps after the mean. Run R22's
+mean at the typical corner was 307.5 ps for ``clk`` and 102.9 ps for
 ``hclk``.
 
 Resets
@@ -295,10 +300,10 @@ ports have 30% of their clock's period in ``func``. Clock gates are
 transparent while ``scan_en`` is 1.
 
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` is
-common to all of them. The table gives the chains of run R14's final
+common to all of them. The table gives the chains of run R22's final
 database, traced through the scan inputs of the flops.
 
-.. list-table:: Scan chains of run R14
+.. list-table:: Scan chains of run R22
    :header-rows: 1
 
    * - Chains
@@ -316,7 +321,7 @@ database, traced through the scan inputs of the flops.
 
 Every one of the 10,612 scan flops is on exactly one chain. The scan flops
 have only an inverting output and the chains hold no other inverter, so a
-chain of odd length inverts. In run R14 the chains of 269 flops invert and
+chain of odd length inverts. In run R22 the chains of 269 flops invert and
 the others do not.
 
 M7 corridor
@@ -331,7 +336,7 @@ than one third of the die, so that the tracks clear of those stacks still
 number one third of all M7 tracks. A track counts as free when a wire on it
 would keep the M7 spacing to every supply shape on M7.
 
-.. list-table:: M7 corridor of run R14
+.. list-table:: M7 corridor of run R22
    :header-rows: 1
 
    * - Quantity
@@ -364,7 +369,7 @@ rails and M8 and M9 straps, and the macros are strapped to M8 through a
 grid of their own. You connect to the block on its M9 straps, which are its
 supply pins.
 
-.. list-table:: Supply pins of run R14
+.. list-table:: Supply pins of run R22
    :header-rows: 1
 
    * - Pin
@@ -387,7 +392,7 @@ The block's static IR drop is analysed with each rail fed at 15 points on
 its M9 straps, which stand for the chip's bumps. The points lie on a 40 um
 grid of five columns and three rows centred on the die, and each one is
 placed on the rail's strap nearest the grid point. Every point lies on a pin
-shape of its own rail in run R14's final database.
+shape of its own rail in run R22's final database.
 
 .. list-table:: Feed points of the IR analysis (um)
    :header-rows: 1
@@ -414,7 +419,7 @@ of the testbench's workload, from the feed points to the cell pins. Each
 ``fakeram_256x128`` is counted at 3 mW and the ``fakeram7_256x32`` at
 1 mW. The 3% is the block's share of the chip's total.
 
-.. list-table:: Power and IR drop of the sign-off run on run R14
+.. list-table:: Power and IR drop of run R22
    :header-rows: 1
 
    * - Quantity
@@ -422,13 +427,13 @@ of the testbench's workload, from the feed points to the cell pins. Each
      - Value
    * - Power on the workload run
      -
-     - 70.9 mW
+     - 69.67 mW
    * - Static IR drop on ``VDD``
      - 3%
-     - 1.97% (13.8 mV)
+     - 1.88% (13.2 mV)
    * - Static IR drop on ``VSS``
      - 3%
-     - 1.50% (10.5 mV)
+     - 1.61% (11.3 mV)
 
 The power counts the SRAMs at the power given above and leaves out
 glitches.
@@ -476,10 +481,11 @@ take all of the views from one run.
 In the LEF abstract, M7 is obstructed over the whole die except in the
 corridor. Inside the corridor the only M7 obstructions are the landing pads
 of the power grid's via stacks, each extended by the M7 spacing along its
-track. This blocks fewer tracks than the count above, and leaves 1,120
-tracks free over the full height in run R14 (one third of the die's M7
-tracks is 1,104). The block's own routing obstruction over the corridor is
-not in the abstract. M1 to M6 and M8 are obstructed over the whole die. The
+track. This blocks fewer tracks than the count above. In run R14's abstract
+1,120 tracks were free over the full height, against 1,104 for one third of
+the die's M7 tracks (R14's figure, not measured again on R22). The block's
+own routing obstruction over the corridor is not in the abstract. M1 to M6
+and M8 are obstructed over the whole die. The
 M9 straps are the ``VDD`` and ``VSS`` pins and the rest of M9 is obstructed,
 so you connect to the block only on its straps. ``make abstract-check``
 fails an abstract that obstructs the corridor, leaves M7 open outside it, or
@@ -495,9 +501,9 @@ again on the flat block at seven port loads from 0 to 92 fF, because the
 model's own tables leave the route from the port's driving cell out of the
 load's delay. ``make liberty-check`` times
 every port of the flat block and of each view alone and requires agreement
-within 1% or 0.5 ps. On run R14 the slow view agreed on all 5,544 figures;
-the fast view missed on one, the clock-to-output fall of
-``disp_data[59]``, 4.88 ps below the flat figure against 4.86 ps allowed.
+within 1% or 0.5 ps. On run R22 both views passed. The fast view agreed on
+all 5,544 figures of its 2,030 ports, and its worst clock-to-output
+difference was +0.26 ps, at ``setup_data[734]``.
 The setup figures of ``rst_n`` and ``hresetn`` are not compared: the block
 bounds them with a maximum delay that ignores clock latency, which a Liberty
 arc cannot carry, so the view is optimistic there by about the clock's
@@ -517,7 +523,8 @@ starts or ends at a macro pin therefore rests on typical macro timing, at
 both corners, and is an estimate. So is the block's sign-off slack wherever
 such a path is the worst. In run R12 no path from an input port reaches a
 macro and no path from a macro reaches an output port, so the arcs of the
-Liberty views do not depend on the macros' timing.
+Liberty views do not depend on the macros' timing. This is R12's finding
+and has not been checked again on run R22.
 
 The power and the IR drop count each macro at the power that the
 specification gives it (see IR drop budget), not from a model, so they are

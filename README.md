@@ -9,83 +9,78 @@ to four shader cores in batches of up to 16, stores the shaded vertices in a
 index order. It is one flat block on the ASAP7 PDK, with a 900 MHz core clock
 and a 400 MHz AHB-Lite configuration port.
 
-![Block of run R18](runs/images/r18_final_path.png)
+![Block of run R22](runs/images/r22_final_path.png)
 
-*The final database of run R18, the latest whole sign-off run, 211.95 x
+*The final database of run R22, the latest whole sign-off run, 211.95 x
 141.30 um: the eight vertex store macros in four facing pairs along the north
 edge, the primitive store upright under the fourth pair, the M7 corridor kept
 free for the chip's L2 bus (hatched), the placed cells coloured by unit (grey:
 cells without a unit in their name, such as repair and hold buffers), the clock
 tree of `clk` as dark lines, and in red the worst setup path as sign-off reads
-it (-18.6 ps), from the `disp_ready` pin at the north edge to dispatch's `held`
-registers beside the tag. Drawn by `make block-image BLOCK_IMAGE_PATH=1` with
-the final SPEF; no route layer is shown. Release 1.0's picture is
-`runs/images/r14_block.png`.*
+it (+13.0 ps), from a tag bank's `replay_select` register through the lookup
+compare to the tag's `open_valid` register. Drawn by `make block-image
+BLOCK_IMAGE_PATH=1` with the final SPEF; no route layer is shown. Release
+1.0's picture is `runs/images/r14_block.png`.*
 
 ## Status
 
 The block is **not signed off**. Release 1.0 is commit 355816d, tagged
-`v1.0`; its release run R14 (`runs/r14_release.rst`) is one `make signoff`
-from a clean checkout with `build/` an empty folder, and ended
-`SIGNOFF FAIL ... 24 passed; failed: crossings, record; open: slack, clocks,
-electrical`.
+`v1.0`; its release run R14 (`runs/r14_release.rst`) ended `SIGNOFF FAIL
+... 24 passed; failed: crossings, record; open: slack, clocks, electrical`.
 
-The latest whole sign-off run is R18 (`runs/r18_chain_order.rst`): the flow
-of commit 9003068 run by hand from the placement of R17, a clean `make
-signoff` of commit cc79e3f that stopped in global route (DPL-0036 after
-3,208 hold buffers, `runs/r17_timing_driven_placement.rst`). R18 is not a
-release run. The sign-off command, run on it with `--record`, ended:
+The latest whole sign-off run is R22 (`runs/r22_vt_closure.rst`): one `make
+signoff` from a clean checkout of commit 53c1cb2 with `build/` a link to an
+empty folder, stopped after the ECO stage and started again in the same
+build at commit b59ee26, which adds the threshold-voltage closure stage
+(`make eco-vt`). Make found the inputs of every stage up to the ECO stage
+unchanged and ran the new stage, the final stage, the whole sign-off command
+and the project's own checks, so the figures are those of b59ee26's flow.
+The sign-off command, run with `--record`, ended:
 
-    SIGNOFF FAIL helicon_grf (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL helicon_grf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- `clocks` and `electrical` met every limit and failed only on their
-  pending rows, which are now removed: the port window, slew and clock-pin
-  slew are met.
-- `routing`, `drc` and `lvs` failed because the ECO stage wrote its
-  databases after extracting them, which drops the router's patches (7,287
-  corner spacing errors, 14 M2 wires missing from the GDS). Commit 2131d80
-  writes each round's database first: the fixed stage, run again on R18's
-  routed database, passes routing (6 of 6), DRC (3 of 3) and LVS (7 of 7),
-  with setup at -20.1 ps (8 endpoints) and hold at +10.1 ps.
-- `slack`: setup -18.6 ps (6 endpoints) on the `disp_ready` input into
-  dispatch's `held` registers; hold met at +10.1 ps.
-- `crossings` passed: the handshake reset fix (694bbb8) is in a layout.
+It failed on one item: at SS, 2 of 2,268 port registers lie beyond the
+55.55 ps window about the mean clock arrival, the worst by 15.1 ps. That
+register, `u_tag.g_bank[0].u_bank.g_entry[8].data[22]`, is the head of scan
+chain 11, which the window counts through `scan_in[11]`, and sits behind one
+of three tag clock gates that the tree stage's gate tapping left on a leaf
+net. The project's own tree check did not count the chain ends and passed;
+it now does, and fails R22 at the tree stage and on the final database. The
+row stands in `signoff/pending`, and the clocks check run alone on R22 with
+it (`signoff run --only clocks`) reads the item as open. Every other check
+passes, setup and hold included. The head carries the stage guard bands and
+the layer RC table remade from R22, so a new run of its flow will not repeat
+R22's stages exactly.
 
-Commits after R18 (2fb0b83 to the head) fix the ECO stage's patches and its
-reading of the mean clock arrival, the final stage's report, and global
-route's legalization reach. The fixed ECO stage was run again on R18's
-routed database (above); no whole run has been made with these commits yet.
-The next step is one `make signoff` from a clean checkout of the head.
+The table gives the requirements' targets against R14, the release run,
+and R22, the latest whole sign-off run (commit b59ee26's flow).
 
-The table gives the requirements' targets against R14, the release run, and
-R18, the latest whole sign-off run.
-
-| Target | Limit | R14 (release 1.0) | R18 (latest) | State |
+| Target | Limit | R14 (release 1.0) | R22 (latest) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns | -18.6 ps, 6 endpoints, -56 ps: the `disp_ready` input into dispatch's `held` registers, placed about 200 um from the port | open |
-| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints | +10.1 ps | met in R18 |
-| Slew and capacitance at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps | 0 pins over | met in R18 |
-| Clock-pin slew at TT | 60 ps | 30.3 ps | 40.5 ps | met |
-| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps | 0 over at every corner, worst 41.6 ps at SS | met in R18 |
+| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns | +13.0 ps (tag `replay_select` to `open_valid`); output setup +40.0 ps | met |
+| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints | +9.3 ps (a scan input into a tag register's scan pin) | met |
+| Slew and capacitance at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps | 0 pins over, worst 284.7 ps | met |
+| Clock-pin slew at TT | 60 ps | 30.3 ps | 27.0 ps | met |
+| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps | 2 of 2,268 over at SS, worst +70.7 ps (a scan chain head behind a late tag clock gate); met at TT (+50.6 ps) and FF (+39.1 ps) | open |
 | Fabric clock | 400 MHz | no `hclk` endpoint misses | no `hclk` endpoint misses | met |
-| Reset and clock crossings | the sign-off crossing check | 7 of 8 (handshake reset) | 8 of 8 | met in R18 |
-| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS | the same chains ordered by clock leaf; SCAN PASS, and the cut chain fails alone | met |
-| SLVT share | at most 25% | 0% | 0% | met |
-| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500; the same RTL and floorplan check | met within 1 point |
+| Reset and clock crossings | the sign-off crossing check | 7 of 8 (handshake reset) | 8 of 8 | met |
+| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS | 39 chains of 269-270 on `clk`, 1 of 90 on `hclk`, ordered by clock leaf; SCAN PASS, and the cut chain fails alone | met |
+| SLVT share | at most 25% | 0% | 0% (LVT 9.0% of the core cells) | met |
+| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500, 29,949 um2; 48.4% | met within 1 point |
 | Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | 0 misplaced | met |
-| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | corner spacing and via enclosure classes after the ECO stage; pass (3 of 3) with the fixed stage rerun on R18's routed database | met on the rerun |
-| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um; 1,104 of 3,312 M7 tracks free | 7,287 corner spacing errors after the ECO stage; pass (6 of 6, about 603,000 um) with the fixed stage rerun | met on the rerun |
-| LVS (wires traced to pins) | the sign-off check | pass | 14 M2 wires missing from the GDS; pass (7 of 7) with the fixed stage rerun | met on the rerun |
-| Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.99% and 1.65% | met |
-| Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.5 mW | |
-| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 46.5 ps, port registers within 24.5 ps, SRAM pins within 14.0 ps, 1,204 hold buffers; CLOCK TREE PASS, and on the final database | met in R18 |
-| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean -15.7 ps, sigma 16.8 ps, 138 beyond 30 ps | open after three attempts (best: R11, 84 beyond) |
-| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | every judged layer within 3.8%; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
-| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 78, 55 and 32 ps, each at least the stage's WNS loss | remade from R18 |
+| DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | pass (3 of 3, 66 windows drawn) | met |
+| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um | 0 violations, 598,420 um; routing check 6 of 6 | met |
+| LVS (wires traced to pins) | the sign-off check | pass | pass (7 of 7) | met |
+| Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.88% and 1.61% | met |
+| Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.7 mW | |
+| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 84.2 ps at the tree stage and 105.5 ps on the final database, SRAM pins within 11.6 ps, 1,356 hold buffers; port registers counted with the chain ends: 1 beyond at the tree stage (+61.5 ps), 2 on the final database (+70.7 ps) | open (same cause as the port window) |
+| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean +0.7 ps, sigma 12.2 ps, 21 beyond 30 ps (R20: mean -0.2 ps, sigma 12.8 ps, 25 beyond) | open; best figure R22 |
+| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | every judged layer (M2 to M7) within 0.1% in R and 0.9% in C; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
+| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 106, 63 and 38 ps, each at least the stage's WNS loss | remade from R22 |
 | Hit throughput | at most 3,030 cycles per 1,000 triangles | 3,000 | 3,000 | met |
 | Commit to first vertex | at most 6 cycles | 4 cycles by design, asserted | the same | met |
-| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,698 cells at synthesis, 61,256 placed instances in the final database, counted as for R14 | met |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | the same counts | met |
+| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,698 cells at synthesis, 60,836 placed cells in the final database (sign-off's count), 70.5% utilization | met |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | met |
 
 ### RTL freeze
 
@@ -129,7 +124,7 @@ Release 1.0 (commit 355816d, tag `v1.0`) hands over:
 
 At release 1.0's own commit `make check` fails the floorplan check's
 utilization item (48.5% against 48% within 0.5 points); later commits widen
-that band, fix the crossing (694bbb8) and change the flow (R15 to R18). The
+that band, fix the crossing (694bbb8) and change the flow (R15 to R22). The
 release run's figures are those of the R14 column above.
 
 What is closed:
@@ -142,41 +137,39 @@ What is closed:
   check, the scan shift simulation, each seen to fail on a broken input.
   The primitive store's pending-mark mutant cannot make assembly read a
   buffered row within 40 steps under the builder's order and region limit
-  (`make formal-pending`); no unbounded proof was reached.
-- In R18: hold, slew and capacitance, the port window at every corner,
-  clock-pin slew, the crossings, IR drop, the fabric clock, scan, the views
-  and the abstract check, and the clock tree's own targets (`make
-  clock-tree-check`, on the tree stage's and on the final database).
+  (`make formal-pending`); no unbounded proof was reached. The mutant
+  check's survivor 97 (assembly's gate-15 copy of `enable_when_ready`
+  stuck at 1) is proved invisible at the setup port by k-induction (`make
+  formal`, outside CI); the sign-off command still counts it as surviving.
+- In R22: setup at every corner and mode (+13.0 ps at SS), hold (+9.3 ps),
+  slew and capacitance (0 pins over), clock-pin slew, the crossings, IR
+  drop, routing, DRC and LVS, the fabric clock, scan, power, the views and
+  the abstract check. `make liberty-check` passes at both corners (fast view: worst +0.26 ps).
 - The flow from synthesis to GDS in one `make signoff`: timing-driven
-  placement (CL7), a tree stage that taps late clock gates higher, balances
-  the early ones and orders the scan chains by clock leaf, and a two-round
-  ECO stage.
+  placement (CL7), a tree stage with useful skew for input-port registers,
+  gate tapping capped at 16 loads a net (worst clock gate pin slew 108.7 ps
+  at the tree stage, against 303.6 ps in R20), gate balancing and scan
+  chains ordered by clock leaf, a two-round ECO stage on the extracted
+  wires, and a threshold-voltage closure stage that changes no wire.
 
 What is open:
 
-- Setup: -18.6 ps at SS in R18, on the `disp_ready` input into dispatch's
-  `held` registers, which the placement put beside the tag about 200 um
-  from the port and the tree clocks about 30 ps ahead of the mean
-  (`signoff/pending`).
-- A whole run of the head: routing, DRC and LVS pass on the rerun of the
-  fixed ECO stage on R18's routed database, but the commits since R18 have
-  not been through one `make signoff` from a clean checkout.
-- The global-route correlation: R18 reads mean -15.7 ps, sigma 16.8 ps and
-  138 of the worst 1,000 endpoints beyond 30 ps. Three changes of the
-  estimate have been measured (the fitted layer RC table of R10, its
-  calibration in R11, the table remade from R14); the best figure is R11's,
-  84 beyond 30 ps. The mean changed sign while the sigma stayed near 17 ps,
-  which a per-layer table cannot reduce. Listed in `signoff/pending`.
-- `make liberty-check` misses two fast-corner figures of `disp_data[58]`
-  by about 0.4 ps beyond its 1% (R14: one figure by 0.02 ps); the cause in
-  the timing model was not traced.
-- The survivor 97 of the mutant check (assembly's gate-15 copy of
-  `enable_when_ready` stuck at 1) still counts as surviving in the sign-off
-  command's mutant check. `make formal` now proves by k-induction that
-  setup cannot see it: after reset both copies drive the same
-  `setup_valid`, and the same payload whenever it is high
-  (`doc/verification.rst`, Mutants). The proof is not part of CI.
-- The integration notes (`doc/integration.rst`) keep R14's figures.
+- The port window at SS: 2 of 2,268 port registers beyond 55.55 ps, the
+  worst +70.7 ps, the head of scan chain 11 behind one of three tag clock
+  gates that the tree stage left on a leaf net (`signoff/pending`). The fix belongs in the tree
+  stage, by taking the chain ends from free registers near the mean or by
+  tapping those gates higher, and needs a run from the tree stage; it has
+  not been made. R20's worst miss was also a chain head behind a late tag
+  gate.
+- The own tree check (`make clock-tree-check`) now counts the chain ends as
+  port registers, as sign-off does, and fails R22 for the same registers
+  (`signoff/pending`). In R22 it ran in its earlier form, which left the
+  chain ends out, and passed.
+- The global-route correlation: R22 reads mean +0.7 ps, sigma 12.2 ps and 21 of the worst 1,000 endpoints beyond 30 ps, the best figure yet (R20: 25 beyond; R11: 84). Four changes of the estimate have been measured (the fitted layer RC table of R10, its calibration in R11, the tables remade from R14 and from R18). What is left follows single nets' detours and layer assignment and the guides' excess wire on short nets, which a per-layer table cannot follow. Listed in `signoff/pending`.
+- A clean run of b59ee26 from an empty build has not been made; R22's
+  stages up to the ECO stage are those of 53c1cb2, whose inputs make found
+  unchanged.
+- The integration notes (`doc/integration.rst`) carry R22's figures, but for the free M7 tracks of the LEF abstract (R14's) and the finding that no input port reaches a macro (R12's), which were not measured again.
 
 ## Using it
 
@@ -200,7 +193,7 @@ passed and failed counts. Other targets:
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | Regenerates `tests/cases` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | Flow stages, each saving a database under `build/flow`; `eco` repairs the routed database on its extracted wires, and `final` writes the database, DEF, netlist, SPEF and GDS to `build/flow/final` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make eco-vt`, `make final` | Flow stages, each saving a database under `build/flow`; `eco` repairs the routed database on its extracted wires, `eco-vt` swaps RVT cells on the paths still under +10 ps to LVT without touching a wire, and `final` writes the database, DEF, netlist, SPEF and GDS to `build/flow/final` |
 | `make scan-sim`, `make scan-sim-broken` | Scan shift simulation of the final netlist, and its run on a broken chain |
 | `make formal`, `make formal-broken` | k-induction proofs that fetch's push count never exceeds 4 and that assembly's gate-15 copy of `enable_when_ready` stuck at 1 (mutant survivor 97) cannot be seen at the setup port, and their runs on a wrong bound, a broken fetch and a copy that holds its payload, each of which must fail (outside CI) |
 | `make formal-pending` | 40-step bounded check that the primitive store's mutated pending mark cannot make assembly read a buffered row (about 80 minutes, outside CI), with its expected failures on an early commit and on rows past the region limit |
@@ -215,7 +208,7 @@ passed and failed counts. Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make placement-image` | Draws the placed registers coloured by unit |
 | `make model`, `make model-faults` | Runs the two Murphi models, and their seeded faults (outside CI) |
-| `make signoff` | Builds the level to GDS from a clean checkout (2 h 55 min for release run R14, at four and eight threads; R18's stages took about 2 h to GDS), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
+| `make signoff` | Builds the level to GDS from a clean checkout (R22: 3 h 15 min to GDS at four and eight threads, of which detailed routing took 59 min and the ECO stage 92 min, then 26 min for the sign-off command and about 35 min for the own checks and tables), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.

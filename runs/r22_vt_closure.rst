@@ -163,6 +163,24 @@ databases after the run, it finds the same 2,268 port registers as the
 sign-off command and fails at the tree stage (1 beyond, +61.5 ps) and on the
 final database (2 beyond, +70.7 ps).
 
+Own checks and tables
+---------------------
+
+``make signoff`` ended ``18 passed, 2 failed``: the sign-off command and
+``make gr-correlation``. The floorplan and scan check, the scan shift and
+four-state reset simulations with their broken runs, the tree check on the
+tree stage's and the final database (in its form before the chain ends
+counted), its broken run, the views, the abstract and Liberty checks with
+their broken runs (Liberty at FF: 5,544 figures within 1% or 0.5 ps, worst
++0.26 ps), the block picture and the integration figures passed.
+
+``make gr-correlation`` over the worst 1,000 endpoints: mean +0.7 ps,
+sigma 12.2 ps, largest 65.1 ps, 21 beyond 30 ps (R20: mean -0.2 ps, sigma
+12.8 ps, 25 beyond), ``runs/tables/r22_gr_correlation.txt``. The guard
+bands were remade as 106, 63 and 38 ps (R18's: 78, 55 and 32 ps), and the
+layer RC table judged every layer from M2 to M7 within 0.1% in R and 0.9%
+in C (``runs/tables/r22_guard_bands.txt``, ``r22_layer_rc.txt``).
+
 Not checked
 -----------
 

@@ -114,3 +114,36 @@ with ``signoff run --only routing,drc,lvs,slack,electrical,clocks``, passed
 routing (6 of 6), DRC (3 of 3) and LVS (7 of 7), with setup at -20.1 ps at SS
 (8 endpoints, on the same ``disp_ready`` paths) and no slew miss
 (``runs/r18_chain_order.rst``).
+
+Run R22
+-------
+
+The whole command ran on R22's layout (``runs/r22_vt_closure.rst``), the
+flow of commit b59ee26, with ``--record``, and wrote R22's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF FAIL helicon_grf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============  ======  ===================================================================
+Check         Items   Result in R22
+============  ======  ===================================================================
+slack         42/42   pass: setup +13.0 ps at SS (tag ``replay_select`` into
+                      ``open_valid``), hold +9.3 ps at FF, output setup +40.0 ps
+clocks        15/16   fail: 2 of 2,268 port registers beyond the 55.55 ps window at SS,
+                      worst ``u_tag.g_bank[0].u_bank.g_entry[8].data[22]`` (head of scan
+                      chain 11) at +70.7 ps; TT +50.6 ps and FF +39.1 ps met; clock-pin
+                      slew 27.0 ps at TT
+electrical    13/13   pass, 0 pins over, worst slew 284.7 ps at SS
+routing       6/6     pass, 598,416 um of wire, 699,670 vias, 0 violations
+drc           3/3     pass, 66 windows drawn
+lvs           7/7     pass, with the SRAMs as black boxes by their LEF pins
+crossings     8/8     pass
+power, ir     4/4,    pass, 69.7 mW; 1.88% on VDD and 1.61% on VSS
+              2/2
+mutants       2/2     pass, 29 of 30 and 19 of 20, survivors 32 and 97
+size          2/2     pass, 51,698 cells at synthesis, 60,836 placed
+============  ======  ===================================================================
+
+Every other check passed. The port window item now stands in
+``signoff/pending``; the clocks check run alone on R22 with that row
+(``signoff run --only clocks``) ended ``SIGNOFF PARTIAL ... open: clocks``.

@@ -69,7 +69,7 @@ and R22, the latest whole sign-off run (commit b59ee26's flow).
 | Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500, 29,949 um2; 48.4% | met within 1 point |
 | Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | 0 misplaced | met |
 | DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | pass (3 of 3, 66 windows drawn) | met |
-| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um | 0 violations, 598,420 um; routing check 6 of 6 | met |
+| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um | 0 violations, 598,416 um; routing check 6 of 6 | met |
 | LVS (wires traced to pins) | the sign-off check | pass | pass (7 of 7) | met |
 | Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.88% and 1.61% | met |
 | Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.7 mW | |

@@ -129,7 +129,7 @@ Sign-off
 - ``routing`` (6 of 6), ``drc`` (3 of 3), ``lvs`` (7 of 7), ``crossings``
   (8 of 8), ``ir`` (1.88% on VDD, 1.61% on VSS), ``power`` (69.7 mW),
   ``mutants`` (29 of 30 and 19 of 20; survivors 32 and 97) and the rest
-  passed. Wire 598,420 um, 51,698 cells at synthesis.
+  passed. Wire 598,416 um, 51,698 cells at synthesis.
 
 The port window miss
 --------------------

@@ -7,6 +7,10 @@
 # last unit, and orders the units between by leaf: the leaves in the order in which the serpentine first reaches
 # them, and each leaf's units in serpentine order. A synchronizer's first stage stays followed by its second, so
 # no chain ends on a first stage. Repair buffers that the reorder leaves without a load are removed.
+#
+# A chain's first flop is a port register for sign-off's window, since scan_in reaches it. Where the stitch made a
+# flop behind a clock gate the head, the nearest flop of the chain that no gate clocks takes its place: in run R22
+# the head of chain 11 sat behind a late tag gate and came out 70.7 ps after the mean at SS, against 55.55 ps.
 
 # The net that clocks a flop's clock pin, which after the tree is its leaf net
 proc scan_leaf_of {flop} {
@@ -15,6 +19,50 @@ proc scan_leaf_of {flop} {
         error "scan_reorder: [$flop getName] has an unconnected clock pin"
     }
     return [$net getName]
+}
+
+# Whether a clock gate lies between the clock root and a flop's clock pin
+proc scan_gated {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# The index of the unit to head a chain: the first unit if no gate clocks it, else the nearest single flop that no
+# gate clocks, or the first unit where the chain has none
+proc scan_head_unit {units} {
+    set head [lindex $units 0 0]
+    if {![scan_gated $head]} {
+        return 0
+    }
+    lassign [$head getLocation] head_x head_y
+    set best 0
+    set best_distance {}
+    for {set index 1} {$index < [llength $units] - 1} {incr index} {
+        set unit [lindex $units $index]
+        if {[llength $unit] != 1 || [scan_gated [lindex $unit 0]]} continue
+        lassign [[lindex $unit 0] getLocation] x y
+        set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # Remove a buffer whose output drives nothing, and the buffers before it that this leaves without a load
@@ -59,6 +107,7 @@ proc reorder_scan_chains {block chain_file out_file} {
     set report [open $out_file w]
     puts $report "chain,clock,position,flop"
     set moved 0
+    set heads_moved 0
     set before_breaks 0
     set after_breaks 0
     dict for {chain entries} $chains {
@@ -78,6 +127,20 @@ proc reorder_scan_chains {block chain_file out_file} {
         if {[llength $units] < 4} {
             set order $units
         } else {
+            # Head the chain with a flop that no gate clocks, fed from the old head's scan input net
+            set head_index [scan_head_unit $units]
+            if {$head_index != 0} {
+                set new_head [lindex $units $head_index 0]
+                set head_net [[[lindex $flops 0] findITerm SI] getNet]
+                set new_head_input [$new_head findITerm SI]
+                set new_head_old [$new_head_input getNet]
+                $new_head_input disconnect
+                $new_head_input connect $head_net
+                scan_remove_unloaded $new_head_old
+                set units [list [lindex $units $head_index] {*}[lreplace $units $head_index $head_index]]
+                incr heads_moved
+                incr moved
+            }
             set leaves {}
             foreach unit [lrange $units 1 end-1] {
                 dict lappend leaves [scan_leaf_of [lindex $unit 0]] $unit
@@ -125,6 +188,7 @@ proc reorder_scan_chains {block chain_file out_file} {
         }
     }
     close $report
-    puts "scan_reorder: [dict size $chains] chains, $moved scan inputs moved, leaf changes along the chains\
-        $before_breaks before and $after_breaks after, $::scan_buffers_removed repair buffers left without a load removed"
+    puts "scan_reorder: [dict size $chains] chains, $heads_moved heads behind a clock gate replaced, $moved scan inputs\
+        moved, leaf changes along the chains $before_breaks before and $after_breaks after, $::scan_buffers_removed repair\
+        buffers left without a load removed"
 }

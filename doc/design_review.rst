@@ -437,13 +437,15 @@ it.
        (R22: chain 11's head +70.7 ps at SS, behind one of three gates that
        the tapping left on a leaf net). The tree check left the scan ports
        out and passed both runs.
-     - Open
-     - The tree check counts the chain ends as port registers. The fix of
-       the tree itself (chain ends taken from free registers near the mean,
-       or room for those gates on the level above) has not been run.
+     - Open; fixed in the flow, not yet through a whole run
+     - The tree check counts the chain ends as port registers. The tree
+       stage heads each chain with the nearest flop that no gate clocks;
+       the chain tails are kept.
      - ``make clock-tree-check`` on R22's databases after the run: 2,268
        port registers as in sign-off, 1 beyond at the tree stage (+61.5 ps)
-       and 2 on the final database (+70.7 ps)
+       and 2 on the final database (+70.7 ps). A trial of the tree stage
+       with the new heads on R22's placement: 18 heads replaced, every port
+       register within 50.9 ps, scan shift simulation passed
    * - CL9
      - The ECO stage's first round in R22 upsized the far load of a 100 um
        net and legalization moved it; the net was routed again and the

@@ -752,7 +752,10 @@ buffers, two stages each, and the stage's worst setup slack went from
 
 The scan chains are then ordered by clock leaf between their first and
 last units (``flow/scripts/scan_reorder.tcl``, `Floorplan
-<floorplan.html>`__, Scan flops), and the order is written to
+<floorplan.html>`__, Scan flops). A head that a clock gate clocks is first
+replaced by the nearest flop of its chain that no gate clocks, because
+``scan_in`` makes the head a port register for the sign-off window. The
+order is written to
 ``build/flow/reports/4_scan_chains.csv``. With the tree in place, clocks are
 propagated and the constraints read again, so the port budgets count from the mean arrival. Setup is repaired
 to the stage's guard band and hold with a 5 ps margin, with ``scan_en``

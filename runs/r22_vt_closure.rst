@@ -181,10 +181,31 @@ bands were remade as 106, 63 and 38 ps (R18's: 78, 55 and 32 ps), and the
 layer RC table judged every layer from M2 to M7 within 0.1% in R and 0.9%
 in C (``runs/tables/r22_guard_bands.txt``, ``r22_layer_rc.txt``).
 
+The head fix
+------------
+
+Commit 4bd241b lets the scan reorder of the tree stage replace a chain head
+that a gate clocks with the nearest flop of the chain that no gate clocks,
+fed from the old head's scan input net. A trial of the tree stage alone, on
+R22's placement database with the head's tables::
+
+    scan_reorder: 40 chains, 18 heads behind a clock gate replaced, 8200 scan inputs moved, leaf changes along the chains 8285 before and 1489 after, 7 repair buffers left without a load removed
+    cts: 1492 hold buffers added
+    cts: setup WNS 28.6 ps at the slow corner
+    cts: worst clock gate clock pin slew 107.5 ps, estimated
+
+The tree check, counting the chain ends, passed on that database (2,270
+port registers from 393.3 to 468.6 ps about a mean of 417.7 ps, so within
+50.9 ps; spread 85.9 ps), and the scan shift simulation of it passed. The
+latest port registers are now on the output side, which includes the chain
+tails; the tails were not changed. R22's worst register moved 9.2 ps
+further from the mean between the tree stage and extraction, so 50.9 ps
+leaves little margin.
+
 Not checked
 -----------
 
 The closure stage was tried on the first round's database before it was
 committed, and run once in R22. A clean run of b59ee26 from an empty build
 has not been made; the stages up to the ECO stage are R22's, whose inputs
-make found unchanged.
+make found unchanged. The head fix was tried at the tree stage only.

@@ -157,18 +157,24 @@ What is open:
 - The port window at SS: 2 of 2,268 port registers beyond 55.55 ps, the
   worst +70.7 ps, the head of scan chain 11 behind one of three tag clock
   gates that the tree stage left on a leaf net (`signoff/pending`). The fix belongs in the tree
-  stage, by taking the chain ends from free registers near the mean or by
-  tapping those gates higher, and needs a run from the tree stage; it has
-  not been made. R20's worst miss was also a chain head behind a late tag
-  gate.
+  stage. Commit 4bd241b makes the chain heads flops that no gate clocks.
+  A trial of the tree stage on R22's placement replaced 18 heads, and the
+  tree check that counts the chain ends passed there, with every port
+  register within 50.9 ps of the mean on estimated wires (scan shift
+  simulation of that database: SCAN PASS). R22's worst register grew 9.2 ps
+  from the tree stage to extraction, so that margin is thin, and the chain
+  tails, which scan_out makes port registers, are left as stitched. No run
+  has taken the change to sign-off. R20's worst miss was also a chain head
+  behind a late tag gate.
 - The own tree check (`make clock-tree-check`) now counts the chain ends as
   port registers, as sign-off does, and fails R22 for the same registers
   (`signoff/pending`). In R22 it ran in its earlier form, which left the
   chain ends out, and passed.
 - The global-route correlation: R22 reads mean +0.7 ps, sigma 12.2 ps and 21 of the worst 1,000 endpoints beyond 30 ps, the best figure yet (R20: 25 beyond; R11: 84). Four changes of the estimate have been measured (the fitted layer RC table of R10, its calibration in R11, the tables remade from R14 and from R18). What is left follows single nets' detours and layer assignment and the guides' excess wire on short nets, which a per-layer table cannot follow. Listed in `signoff/pending`.
-- A clean run of b59ee26 from an empty build has not been made; R22's
+- A clean run of the head from an empty build has not been made. R22's
   stages up to the ECO stage are those of 53c1cb2, whose inputs make found
-  unchanged.
+  unchanged at b59ee26, and the head adds the scan head change and the
+  tables remade from R22.
 - The integration notes (`doc/integration.rst`) carry R22's figures, but for the free M7 tracks of the LEF abstract (R14's) and the finding that no input port reaches a macro (R12's), which were not measured again.
 
 ## Using it

@@ -49,8 +49,9 @@ it now does, and fails R22 at the tree stage and on the final database. The
 row stands in `signoff/pending`, and the clocks check run alone on R22 with
 it (`signoff run --only clocks`) reads the item as open. Every other check
 passes, setup and hold included. The head carries the stage guard bands and
-the layer RC table remade from R22, so a new run of its flow will not repeat
-R22's stages exactly.
+the layer RC table remade from R22, and a tree stage that heads each scan
+chain with a flop that no clock gate clocks (4bd241b, tried at the tree
+stage only), so a new run of its flow will not repeat R22's stages exactly.
 
 The table gives the requirements' targets against R14, the release run,
 and R22, the latest whole sign-off run (commit b59ee26's flow).

@@ -4,7 +4,7 @@ module ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        fabric_rst_n,
-  input  logic        core_rst_n,
+  input  logic        rst_n,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -71,6 +71,17 @@ module ahb_slave (
     end
   end
 
+  // Take the core reset onto hclk through a synchronizer that both asserts and releases on hclk edges,
+  // so that every decision below reads one register's view of it, however rst_n falls against hclk
+  logic core_rst_n;
+
+  bit_sync u_core_reset_sync (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_rst_n)
+  );
+
   // Track the core reset as seen on hclk. A fabric reset alone leaves the
   // core ready, so the first access after it is served.
   logic [2:0] core_count;
@@ -90,27 +101,51 @@ module ahb_slave (
 
   // Decode the address phase
   logic transfer;
+  logic transfer_unaligned;
   logic transfer_bad;
   logic bridge_idle;
 
   assign transfer = ahb_hsel & ahb_hready & ((ahb_htrans == HTRANS_NONSEQ) | (ahb_htrans == HTRANS_SEQ));
-  assign transfer_bad = (ahb_hsize != HSIZE_WORD) | (ahb_haddr[1:0] != 2'b00) | !core_ready;
+  assign transfer_unaligned = (ahb_hsize != HSIZE_WORD) | (ahb_haddr[1:0] != 2'b00);
+  assign transfer_bad = transfer_unaligned | !core_ready;
+
+  // Keep an address phase that the bus takes while the synchronized fabric reset still holds. On a bus with
+  // other slaves, HREADY can be high in that window, and the data phase is then this block's from that edge.
+  // It stays pending while HREADY is low, which it is once this block holds the data phase, and it is served
+  // from IDLE after the release. While hresetn is low every slave drives HREADY high, which clears it.
+  logic early_pending;
+  logic early_pending_next;
+  logic early_unaligned;
+
+  assign early_pending_next = transfer | (early_pending & !ahb_hready);
   assign bridge_idle = settled & !acknowledge_sync & !bridge_request;
 
   // Run the transfer and the request handshake
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
       state <= IDLE;
-      hreadyout_q <= 1'b1;
+      hreadyout_q <= !early_pending_next;
       hresp_q <= 1'b0;
       ahb_hrdata <= 32'd0;
       bridge_request <= 1'b0;
+      early_pending <= early_pending_next;
+      if (transfer) begin
+        early_unaligned <= transfer_unaligned;
+      end
     end else begin
+      early_pending <= 1'b0;
       case (state)
         IDLE: begin
           hreadyout_q <= 1'b1;
           hresp_q <= 1'b0;
-          if (transfer && transfer_bad) begin
+          if (early_pending && (early_unaligned || !core_ready)) begin
+            state <= ERROR;
+            hreadyout_q <= 1'b0;
+            hresp_q <= 1'b1;
+          end else if (early_pending) begin
+            state <= ACCESS;
+            hreadyout_q <= 1'b0;
+          end else if (transfer && transfer_bad) begin
             state <= ERROR;
             hreadyout_q <= 1'b0;
             hresp_q <= 1'b1;
@@ -160,7 +195,8 @@ module ahb_slave (
   end
 
   // Keep the request payload out of reset. A request that the clk half has
-  // already sampled must still see its own address and data after hresetn.
+  // already sampled must still see its own address and data after hresetn,
+  // and an address phase taken before the synchronized release is kept for it.
   always_ff @(posedge hclk) begin
     if (state == IDLE && transfer) begin
       bridge_address <= ahb_haddr[11:2];
@@ -173,7 +209,9 @@ module ahb_slave (
   end
 
   // Drive OKAY and ready while hresetn is low, and hold ready low from its release until the
-  // synchronized reset lets go, so a transfer started in between waits instead of being lost.
+  // synchronized reset lets go. A transfer started in between then waits in its address phase
+  // where this block drives HREADY, and in its data phase, kept by early_pending, where another
+  // slave drives it.
   assign ahb_hreadyout = fabric_rst_n ? hreadyout_q : !hresetn;
   assign ahb_hresp = hresp_q & fabric_rst_n;
 

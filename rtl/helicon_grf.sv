@@ -5,7 +5,10 @@ module helicon_grf #(
   parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   clk,
+  // rst_n clears the clk reset synchronizer at once and is sampled by the bridge's hclk synchronizer
+  // verilator lint_off SYNCASYNCNET
   input  logic                   rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic                   hclk,
   input  logic                   hresetn,
 
@@ -60,7 +63,6 @@ module helicon_grf #(
   // Resets
   logic core_rst_n;
   logic fabric_rst_n;
-  logic core_rst_n_at_fabric;
 
   reset_sync u_core_reset (
     .clk      (clk),
@@ -80,12 +82,6 @@ module helicon_grf #(
     .clk      (hclk),
     .rst_n_in (hresetn),
     .rst_n_out(fabric_rst_n)
-  );
-
-  reset_sync u_core_reset_at_fabric (
-    .clk      (hclk),
-    .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n_at_fabric)
   );
 
   // Scan chains are stitched in the flow
@@ -118,7 +114,7 @@ module helicon_grf #(
     .hclk              (hclk),
     .hresetn           (hresetn),
     .fabric_rst_n      (fabric_rst_n),
-    .core_rst_n        (core_rst_n_at_fabric),
+    .rst_n             (rst_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

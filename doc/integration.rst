@@ -166,7 +166,9 @@ You supply two clocks with no phase relation between them:
      - 100 MHz
 
 Every register access is carried across by the block's own handshake, so
-you need no synchronizer between the fabric and the block. The block's
+you need no synchronizer between the fabric and the block. The ratio that
+the two clocks must keep around a core reset, and when either can be
+stopped, is given in `Interface <interface.html>`__, Ports. The block's
 clock trees start at the two clock pins, and their delay is included in
 the arcs of the Liberty view.
 

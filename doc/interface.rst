@@ -71,7 +71,8 @@ payload is held while valid is 1 and ready is 0.
      - in
      - 512
      - ``clk``
-     - Four 128-bit attributes of one vertex
+     - Four 128-bit attributes of one vertex, attribute
+       *4b+k* in bits ``128k+127:128k`` for ``ret_beat`` *b*
    * - ``ret_handle``
      - in
      - 8
@@ -81,7 +82,7 @@ payload is held while valid is 1 and ready is 0.
      - in
      - 1
      - ``clk``
-     - 0 for attributes 0 to 3, 1 for attributes 4 to 7
+     - Beat of the vertex, 0 or 1
    * - ``disp_valid``
      - out
      - 1
@@ -243,6 +244,11 @@ payload is held while valid is 1 and ready is 0.
      - both
      - Scan chain outputs
 
+From the rise of ``rst_n`` until the window in which an access can still
+get an ERROR response has ended (see Resets), ``clk`` must run at least as
+fast as ``hclk``. At other times either clock can be stopped, and an access
+then waits.
+
 The AXI4 read channels have no ID, length, size or burst signals. Every
 read uses the AXI4 defaults, a single 16-byte beat with one ID, so read
 data returns in request order. A response with ``axi_rlast`` at 0 is
@@ -295,7 +301,8 @@ Bits        Field
 ==========  =====================================================
 7:0         Batch number, the count of batches closed since reset,
             modulo 256, at the close of this batch (first batch 0)
-11:8        Ring slot
+11:8        Ring slot. Batches with new vertices take slots 0, 1,
+            2 and on from reset, modulo 16
 16:12       Vertex count, 1 to 16
 63:32       Draw identifier
 others      Zero
@@ -313,10 +320,10 @@ on timing, a checker should only hold ``disp_core`` to the range 0 to 3.
 Shader returns
 --------------
 
-Each vertex comes back as two beats with its handle, beat 0 carrying
-attributes 0 to 3 and beat 1 attributes 4 to 7. Beats of different
-vertices and batches can arrive in any order and interleave freely. For
-one vertex, beat 0 must arrive before beat 1.
+Each vertex comes back as two beats with its handle. A core returns a
+vertex only after it has taken the index beat that carries the vertex's
+index. Beats of different vertices and batches can arrive in any order
+and interleave freely. For one vertex, beat 0 must arrive before beat 1.
 
 An accepted beat is written to the vertex store only when all of these
 hold:
@@ -373,9 +380,10 @@ Ordering and conflicts
    * - A write of ``LIST_BASE`` during a walk
      - Takes effect for the next walk. The current walk uses the value
        captured at its start
-   * - Two shader cores return beats for one vertex
+   * - Two shader cores return beats for one vertex, both before the
+       batch's last beat is accepted
      - The first accepted beat is kept and the second is dropped and
-       counted
+       counted. A copy after that is a late beat (see Shader returns)
    * - A miss when the open batch already holds 16 new vertices
      - The batch closes and the unfinished triangle is looked up again
        from its first index in the next batch
@@ -396,8 +404,11 @@ lookup rate is one index per cycle. Fetch reads an index range one
 so a beat of eight 16-bit indices is read twice, once for each half. A
 read reserves its queue entries when it is issued, and up to eight reads
 can be outstanding. With 32 entries, one index per cycle then holds while
-L2 answers within 24 cycles of the read address handshake. Each returned
-vertex takes two vertex store cycles that assembly cannot use.
+L2 answers within 24 cycles of the read address handshake. This holds
+within a draw. Each draw record is a read of its own, and only one record
+read is outstanding at a time, so a walk of short draws can run slower.
+Each returned vertex takes two vertex store cycles that assembly cannot
+use.
 
 When the oldest batch in flight becomes complete while setup is ready
 and no older triangle is waiting, its first vertex is at setup within 10
@@ -411,7 +422,9 @@ Registers
 The registers are reached over the AHB-Lite port and live on ``clk``.
 Each access crosses to ``clk`` through a request and acknowledge
 handshake and back, so it takes wait states. Only 32-bit word accesses
-are allowed. Unmapped word addresses read zero and ignore writes.
+are allowed. Unmapped word addresses read zero. A write to an unmapped
+address or to a read-only register, or a write of ``CTRL`` with bit 0 at
+0, gets OKAY and has no effect.
 
 =======  ===================  ======  ==================================
 Offset   Name                 Access  Description
@@ -423,13 +436,13 @@ Offset   Name                 Access  Description
 0x010    ``LIST_BASE_LO``     RW      Tile list address bits 31:4 in
                                       bits 31:4. Bits 3:0 read zero
 0x014    ``LIST_BASE_HI``     RW      Tile list address bits 39:32 in
-                                      bits 7:0
+                                      bits 7:0. Bits 31:8 read zero
 0x020    ``INDICES``          RW      Indices entered into the queue
 0x024    ``HITS``             RW      Lookups that found the vertex
 0x028    ``MISSES``           RW      Lookups that added a vertex
 0x02C    ``BATCHES``          RW      Batches closed
 0x030    ``DISPATCHED``       RW      Batches dispatched
-0x034    ``TRIANGLES``        RW      Triangles sent, counted at vertex 2
+0x034    ``TRIANGLES``        RW      Triangles sent
 0x038    ``SKIPPED_DRAWS``    RW      Draws with fewer than three indices
 0x03C    ``TRIMMED_INDICES``  RW      Indices dropped by trimming and
                                       skipping
@@ -439,13 +452,26 @@ Offset   Name                 Access  Description
                                       data is used as it is
 =======  ===================  ======  ==================================
 
-``BUSY`` is set by ``START`` and clears when the list end record has
-been read, every index has been looked up, and the last triangle has
-been sent. ``DONE`` is set when ``BUSY`` clears and is cleared by
-``START``. Counters are 32 bits, wrap, and are set by a write. A lookup
-that closes a full batch records no handle and is not counted. The
-indices of an unfinished triangle that is looked up again are counted
-again, so ``HITS + MISSES`` can exceed ``INDICES``.
+Every register other than ``ID``, and every counter, resets to zero.
+``BUSY`` is set by ``START``. It clears once the list end record has been
+read, every index has been looked up and the last triangle has been sent,
+at most 24 ``clk`` cycles after the last of these. ``DONE`` is set when
+``BUSY`` clears and is cleared by ``START``.
+
+Counters are 32 bits, wrap, and are set by a write. A counter counts its
+event within 6 ``clk`` cycles of the port transfer that shows it:
+
+- the R beat for ``INDICES``, ``SKIPPED_DRAWS``, ``TRIMMED_INDICES`` and
+  ``AXI_ERRORS``,
+- the return beat for ``RETURN_ERRORS``,
+- the header beat for ``DISPATCHED``, and
+- vertex 2 for ``TRIANGLES``.
+
+A batch's lookups and its close (``HITS``, ``MISSES`` and ``BATCHES``) are
+counted before its header beat, or before its first vertex for a batch of
+hits alone. A lookup that closes a full batch records no handle and is
+not counted. The indices of an unfinished triangle that is looked up
+again are counted again, so ``HITS + MISSES`` can exceed ``INDICES``.
 
 An AHB transfer with ``ahb_hsize`` other than word or ``ahb_haddr[1:0]``
 not zero ends with a two-cycle ERROR response and has no effect. IDLE

@@ -421,9 +421,6 @@ Conflicts
    * - ``setup_ready`` low with a beat held
      - The beat stays in the output register, and the next vertex and
        the one behind it are read in turn. Returns wait.
-   * - A return beat taken in the cycle that its header is taken
-     - The beat is judged after the header has been recorded, so it is
-       written.
 
 Internal checks
 ---------------

@@ -40,7 +40,7 @@ reason = "the RTL declares the 40 scan ports, drives scan_out low and leaves sca
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts at once through reset_sync and is released on the second edge of its clock; on clk the five handshake gates take the core's own synchronized reset; rst_n has a second synchronizer on hclk for the bridge"
+reason = "hresetn on hclk and rst_n on clk assert at once through reset_sync and are released on the second edge of their clock; on clk the five handshake gates take the core's own synchronized reset; the bridge takes rst_n onto hclk through u_ahb.u_core_reset_sync, two flops without a clear, so its hclk half sees the fall as well as the rise on an hclk edge through one register"
 
 [[crossing]]
 scheme = "reset"

@@ -184,9 +184,10 @@ A read takes six wait states in the smoke bench.
 =========  ======================================================  ==========
 State      Action                                                  hreadyout
 =========  ======================================================  ==========
-IDLE       Samples the address phase. A bad size or address, or a  1
-           core in reset, goes to ERROR. A word access goes to
-           ACCESS
+IDLE       Samples the address phase, or takes the one kept from   1
+           before the release of ``hresetn``. A bad size or
+           address, or a core in reset, goes to ERROR. A word
+           access goes to ACCESS
 ACCESS     Captures ``ahb_hwdata``. Raises the request if the      0
            bridge is idle, else goes to WAIT
 WAIT       Raises the request once the acknowledge is low          0
@@ -223,18 +224,23 @@ Each reset has its own effect on the bridge, as shown below.
 =========================  ===============================================
 Event                      Effect
 =========================  ===============================================
-``rst_n`` falls            The ``hclk`` copy of ``rst_n`` falls at once.
-                           An access in ACCESS, WAIT or REQUEST ends
-                           with ERROR and its request is lowered. The
-                           ``clk`` half, fetch, the queue, the registers
-                           and the counters are reset.
+``rst_n`` falls            The ``hclk`` copy of ``rst_n`` falls at the
+                           second ``hclk`` edge after it, or the third
+                           when its first stage resolves late. At the
+                           next edge an access in ACCESS, WAIT or
+                           REQUEST ends with ERROR and its request is
+                           lowered. The ``clk`` half, fetch, the queue,
+                           the registers and the counters are reset.
 ``rst_n`` held low         Every access gets a two-cycle ERROR without
                            crossing.
 ``rst_n`` rises            Accesses still get ERROR until the ``hclk``
-                           copy has been high for four cycles, at most
-                           seven ``hclk`` cycles after the rise. This
-                           gives the ``clk`` half time to see the
-                           request low before the first new request.
+                           copy has been high for four cycles. The
+                           first address phase that gets OKAY is
+                           sampled at the seventh ``hclk`` edge after
+                           the rise, or the eighth when the copy's
+                           first stage resolves late. This gives the
+                           ``clk`` half time to see the request low
+                           before the first new request.
 ``hresetn`` falls          ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
                            OKAY at once and stay so until the release.
                            The request falls at the next ``hclk`` edge.
@@ -242,9 +248,16 @@ Event                      Effect
                            access that the ``clk`` half has already
                            sampled completes with its own address and
                            data, and its response is lost.
-``hresetn`` rises          A new address phase is taken in the first
-                           cycle. It waits until the acknowledge of any
-                           earlier access has fallen.
+``hresetn`` rises          An address phase that the bus takes while
+                           the synchronized reset still holds (with
+                           ``ahb_hready`` high from another slave) is
+                           kept in ``early_pending`` with its address,
+                           direction and alignment, and IDLE takes it
+                           after the release with ``ahb_hreadyout`` at
+                           0 until then. Otherwise a new address phase
+                           is taken in the first cycle after the
+                           release. Either waits until the acknowledge
+                           of any earlier access has fallen.
 =========================  ===============================================
 
 Reset synchronizers and clock gate
@@ -253,7 +266,10 @@ Reset synchronizers and clock gate
 ``reset_sync`` asserts its output as soon as its input falls and
 releases it on the second rising edge after the input rises. It is the
 only module with an asynchronous reset. ``bit_sync`` is two flops with a
-synchronous reset to 0. ``clock_gate`` contains only the kit cell
+synchronous reset to 0. The bridge's ``hclk`` copy of ``rst_n``
+(``u_ahb.u_core_reset_sync``) is a ``bit_sync`` with its reset tied off
+and ``rst_n`` on its input, so it asserts as well as releases on an
+``hclk`` edge. ``clock_gate`` contains only the kit cell
 ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable.
 
 Ports for integration
@@ -335,10 +351,10 @@ bridge signals connect ``ahb_slave`` and ``register_file`` by name, and
      - in
      - 1
      - ``u_fabric_reset`` output
-   * - ``core_rst_n``
+   * - ``rst_n``
      - in
      - 1
-     - ``u_core_reset_at_fabric`` output
+     - ``rst_n`` port, taken onto ``hclk`` by ``u_core_reset_sync``
    * - ``bridge_request``, ``bridge_address``, ``bridge_write``,
        ``bridge_write_data``
      - out

@@ -493,17 +493,27 @@ reset.
   before the next edge, and they stay 0 until the reset is released.
   Because ``rst_n`` is the interface reset of every ``clk`` port, the
   L2, the shader cores and setup must drop their own transfers with
-  it. No read issued before the reset is waited for after it. An AHB
-  access to a register while the core is in reset, or one waiting at
-  the bridge when ``rst_n`` falls, ends with an ERROR response.
+  it. No read issued before the reset is waited for after it. The
+  bridge's ``hclk`` half sees the fall through a synchronizer of its
+  own. An AHB access still waiting at the bridge at the third rising
+  edge of ``hclk`` after ``rst_n`` falls (the fourth when that
+  synchronizer resolves late) ends with an ERROR response, and so does
+  every access whose address phase is sampled from that edge while the
+  core is in reset. An access that completes before that edge ends
+  OKAY, as does one whose OKAY response is already on the bus when
+  ``rst_n`` falls.
 
 ``hresetn`` alone
   Resets the AHB-Lite slave and the ``hclk`` half of the bridge.
   ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY while it is
   asserted. From the moment ``hresetn`` rises until the synchronized
-  reset is released, ``ahb_hreadyout`` is 0, so a transfer that the
-  master starts in that window waits in its address phase and is
-  served once the slave is out of reset. ``ahb_hreadyout`` follows
+  reset is released, ``ahb_hreadyout`` is 0. A transfer that the
+  master starts in that window is served once the slave is out of
+  reset, whoever drives ``ahb_hready``. Where the block's own
+  ``ahb_hreadyout`` drives it, the transfer waits in its address phase.
+  Where another slave lets the bus take the address phase, the block
+  keeps it and holds ``ahb_hreadyout`` at 0 after the release until
+  the transfer has been served. ``ahb_hreadyout`` follows
   ``hresetn`` through logic alone in that window, so ``hresetn`` must be
   released shortly after a rising edge of ``hclk``, as AHB resets are,
   leaving the path through the block and the master's input time within
@@ -522,6 +532,6 @@ First access after a reset
   A port accepts a transfer in the first cycle that its synchronized
   reset is released, and none before. The ``clk`` ports hold their
   handshake outputs at 0 until then, and the AHB port holds
-  ``ahb_hreadyout`` at 0. An AHB access that starts within 8 ``hclk`` cycles
-  after ``rst_n`` rises can still get an ERROR response. One that
-  starts later gets OKAY.
+  ``ahb_hreadyout`` at 0. An AHB access whose address phase is sampled
+  at one of the first seven rising edges of ``hclk`` after ``rst_n``
+  rises can get an ERROR response. One sampled later gets OKAY.

@@ -6,9 +6,48 @@ read_sdc flow/constraints/func.sdc
 source $tech(set_rc)
 set_dont_use $tech(dont_use)
 
-# Stop on an unconstrained endpoint or an unclocked register
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-    error "place: check_setup found unconstrained or unclocked logic"
+# Stop on an unconstrained endpoint or an unclocked register. This OpenSTA counts an endpoint that only an input
+# port without input delay reaches as unconstrained even where a set_max_delay from the port bounds it (rst_n into
+# the first stage of the bridge's hclk synchronizer), so such an endpoint passes when a bounded path from a port
+# ends on it. Every other endpoint that check_setup lists stops the stage.
+set setup_report $flow_build/logs/place_check_setup.txt
+set setup_met [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report]
+set setup_lines [split [string trim [read [set report_file [open $setup_report]]]] "\n"]
+close $report_file
+set setup_errors 0
+set in_unconstrained 0
+foreach line $setup_lines {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+        set in_unconstrained 1
+        puts $line
+        continue
+    }
+    if {[string match "Warning:*" $line]} {
+        set in_unconstrained 0
+    }
+    if {$in_unconstrained && [string match "  *" $line]} {
+        set pin_name [string trim $line]
+        set bounded 0
+        foreach path_end [find_timing_paths -to [get_pins -quiet $pin_name] -path_delay max] {
+            set start [get_property $path_end startpoint]
+            if {[get_property $start is_port] && [get_property $path_end slack] ne "INF"} {
+                set bounded 1
+            }
+        }
+        puts "  $pin_name: [expr {$bounded ? {bounded by a set_max_delay from a port} : {unconstrained}}]"
+        if {!$bounded} {
+            incr setup_errors
+        }
+        continue
+    }
+    puts $line
+    incr setup_errors
+}
+if {!$setup_met && $setup_errors == 0 && [llength $setup_lines] == 0} {
+    set setup_errors 1
+}
+if {$setup_errors} {
+    error "place: check_setup found unconstrained or unclocked logic ($setup_errors findings)"
 }
 
 # Place globally, timing-driven, with the pins and macros fixed. The pins are placed at the floorplan stage, so the

@@ -75,7 +75,8 @@
       "+test=directed",
       "+test=stalls",
       "+test=registers",
-      "+test=hit_batches"
+      "+test=hit_batches",
+      "+test=shared_bus"
     ]
   },
   "spec": "doc/plan.rst",

@@ -312,7 +312,8 @@ Cases from closure
 ------------------
 
 Reading runs R07 to R12 against the requirements gave the cases below, and
-later runs added CL7 (R16), CL8 (R20 and R22) and CL9 (R22). Each changes
+later runs added CL7 (R16), CL8 (R20 and R22) and CL9 (R22). CL10 and CL11
+are faults of the register bridge's resets, found after R22. Each changes
 the design, the flow or a check, and each names the check or run that covers
 it.
 
@@ -457,6 +458,39 @@ it.
        no wire, and undoes a swap that leaves hold under 10 ps.
      - A trial on R22's first ECO round (-17.9 to +10.4 ps, 34 swaps);
        run R22 (+5.2 to +13.0 ps, 10 swaps, sign-off setup +13.0 ps)
+   * - CL10
+     - On a bus with other slaves, ``ahb_hready`` can be high between the
+       rise of ``hresetn`` and the synchronized release, so the bus takes
+       an address phase that the slave, still in reset, never sampled. At
+       the release ``ahb_hreadyout`` was 1, and a read of ID ended OKAY
+       with zero and a write of ``LIST_BASE_LO`` ended OKAY and was lost.
+     - Failed on the RTL; fixed
+     - An address phase taken in that window is kept in
+       ``early_pending`` with its alignment, address and direction while
+       ``ahb_hready`` is low, and IDLE takes it after the release with
+       ``ahb_hreadyout`` at 0 until then.
+     - ``test=shared_bus``. Before the fix the read of ID returned zero
+       without a wait state and the write was lost; after it both pass,
+       with the release on time and one edge late
+   * - CL11
+     - ``rst_n`` falls a few picoseconds before an ``hclk`` edge while a
+       read waits in REQUEST. The bridge's ``hclk`` half saw ``rst_n``
+       through a synchronizer that ``rst_n`` cleared at once, and four of
+       its flops decoded it, so they could take opposite sides of the
+       fall. A request left high after the ERROR stopped the next access
+       for good, with ``ahb_hreadyout`` at 0 on the shared bus, and a
+       split of ``state`` ended the cut read OKAY with the previous
+       read's data.
+     - Failed on the RTL; fixed
+     - The ``hclk`` half takes ``rst_n`` through
+       ``u_ahb.u_core_reset_sync``, two flops without a clear, so every
+       decision reads one registered view of the core reset. The crossing
+       configuration's reason for the reset entry covers the assertion.
+     - The reset simulation's fifth phase. Before the fix the flops
+       differed in ``state``, ``hresp_q`` and ``bridge_request``, and 23 of
+       31 mixes missed (cut reads ended OKAY, later reads hung); after it
+       the captures agree. ``make reset-sim-broken`` holds a copy with the
+       old view
 
 Findings of the model checker
 -----------------------------

@@ -81,6 +81,12 @@ not show a cycle lost in the vertex reads.
        batch from the R beat of its last index to setup, so that a batch
        of hits that commits with its row still in the write buffer shows
        a cycle early (DR10)
+   * - ``test=shared_bus``
+     - A bus with a second, always ready slave, which owns the data phase
+       after an address phase with ``ahb_hsel`` at 0. A read of ID and a
+       write of ``LIST_BASE_LO`` start in the first cycle after
+       ``hresetn`` rises and are taken before the synchronized release,
+       once with the release on time and once one edge late (CL10)
 
 Assembly asserts that a batch retires only as its last vertex is loaded
 into the output register. That assertion, not the bench's data check, is
@@ -96,7 +102,7 @@ Coverage
 --------
 
 The sign-off command's coverage check measures the lines and branches of the
-RTL that all eleven bench runs reach together, and CI runs it on every landing
+RTL that all twelve bench runs reach together, and CI runs it on every landing
 (``make check``). The whole sign-off run on R12, with ``test=hit_batches``
 added, measured 98.4% of lines and 99.0% of branches, against 90% for each. What was not reached is listed in
 ``build/signoff/function/coverage/uncovered.txt``.
@@ -237,11 +243,18 @@ is low, the five handshake outputs must be 0. Icarus has no metastability, so
 at the power-on and ``rst_n``-alone releases the core synchronizer's first
 stage is forced to resolve one edge early, as a first stage that sees
 ``rst_n`` rise inside its recovery window may. The handshake gates take the
-core's own synchronized reset, so they still open with the core.
-``make reset-sim-broken`` passes only when six broken copies of the RTL each
-end in ``RESET FAIL``, one of them with the reset of ``axi_arvalid`` removed
-and one with the gates on a synchronizer of their own again, which then
-releases a cycle before the core (design review CL1). Icarus takes the else branch of an ``if`` whose
+core's own synchronized reset, so they still open with the core. A fifth
+phase lets ``rst_n`` fall 3 ps before or after the ``hclk`` edge at which a
+STATUS read waits in REQUEST, captures the bridge flops that decide from the
+core reset (``state``, ``hresp_q``, ``hreadyout_q`` and ``bridge_request``)
+after each, and replays the early fall with every mix of the two captures
+deposited. Each case must end the cut read with ERROR and serve a read of ID
+after the next rise (CL11).
+``make reset-sim-broken`` passes only when seven broken copies of the RTL each
+end in ``RESET FAIL``, one of them with the reset of ``axi_arvalid`` removed,
+one with the gates on a synchronizer of their own again, which then
+releases a cycle before the core (design review CL1), and one with the
+bridge's view of ``rst_n`` cleared by ``rst_n`` at once again (CL11). Icarus takes the else branch of an ``if`` whose
 condition is X, so an X that reaches only a branch condition is not seen. Both
 targets run in CI.
 
@@ -284,3 +297,10 @@ Not covered yet
 - The reset simulation models metastability only as the early resolution
   of the core synchronizer's first stage, forced by the testbench; a late
   resolution is the normal two-edge release that the other phases run.
+- The fifth reset phase runs one phase of ``clk`` against ``hclk`` at the
+  cut. On the mended RTL its two captures agree, so its mixes change
+  nothing and the check rests on that agreement. ``hreadyout_q`` is 0 in
+  both captures and is never mixed.
+- ``test=shared_bus`` never addresses the second slave and muxes neither
+  ``ahb_hresp`` nor ``ahb_hrdata``, because the master reads only this
+  block's responses.

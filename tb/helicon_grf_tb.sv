@@ -72,6 +72,7 @@ module helicon_grf_tb;
   logic          ahb_hwrite = 1'b0;
   logic [2:0]    ahb_hsize = WORD;
   logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hready;
   logic          ahb_hreadyout;
   logic          ahb_hresp;
   logic [31:0]   ahb_hrdata;
@@ -193,7 +194,7 @@ module helicon_grf_tb;
     .ahb_hwrite     (ahb_hwrite),
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
+    .ahb_hready     (ahb_hready),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
@@ -201,6 +202,26 @@ module helicon_grf_tb;
     .scan_in        (40'h0),
     .scan_out       (scan_out)
   );
+
+  // Bus
+
+  // Drive HREADY as the bus multiplexor does. In the shared_bus test a second slave, which is always
+  // ready, holds every data phase whose address phase did not select this block.
+  bit   shared_bus = 0;
+  logic data_phase_here = 1'b0;
+  real  address_taken_ns = 0.0;
+  int   data_waits = 0;
+
+  assign ahb_hready = shared_bus && !data_phase_here ? 1'b1 : ahb_hreadyout;
+
+  always @(posedge hclk) begin
+    if (ahb_hready) begin
+      data_phase_here <= ahb_hsel;
+      if (ahb_hsel && ahb_htrans[1]) address_taken_ns = $realtime;
+    end else if (data_phase_here) begin
+      data_waits++;
+    end
+  end
 
   // Partners
 
@@ -377,7 +398,7 @@ module helicon_grf_tb;
         ahb_busy = 0;
         return;
       end
-    end while (!ahb_hreadyout);
+    end while (!ahb_hready);
 
     // Data phase
     wait_states = 0;
@@ -394,7 +415,7 @@ module helicon_grf_tb;
         ahb_busy = 0;
         return;
       end
-      if (ahb_hreadyout) break;
+      if (ahb_hready) break;
       error_first = ahb_hresp;
       wait_states++;
       if (wait_states > 2000) begin
@@ -1189,6 +1210,75 @@ module helicon_grf_tb;
     check_counters();
   endtask
 
+  localparam logic [31:0] LIST_BASE_PATTERN = 32'h03CF_D2B0;
+
+  // Reset the fabric and release hresetn just after an hclk edge (edge 0). The access starts after edge 1,
+  // and the bus takes its address phase at edge 2 with HREADY from the other slave, before the synchronized
+  // release. With late set, the first stage of the fabric synchronizer is held low across edge 1, as if it
+  // had resolved one edge late, so the release moves from edge 2 to edge 3.
+  task automatic shared_bus_access(input bit late, input bit write, input logic [11:0] address,
+                                   input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    real taking_edge_ns;
+    string name;
+
+    if (write) name = $sformatf("write of %h", address);
+    else name = $sformatf("read of %h", address);
+    if (late) name = {name, " with the fabric released one edge late"};
+    else name = {name, " with the fabric released on time"};
+
+    // Reset the fabric with the bus idle
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS) hresetn = 1'b0;
+    #(20.0);
+    @(posedge hclk);
+    #(0.3) hresetn = 1'b1;
+    if (late) force dut.u_fabric_reset.stage = 1'b0;
+
+    // Start the access after edge 1
+    @(posedge hclk);
+    taking_edge_ns = $realtime + HCLK_PERIOD_NS;
+    #(DRIVE_DELAY_NS);
+    if (late) release dut.u_fabric_reset.stage;
+    data_waits = 0;
+    fork
+      ahb_access_now(write, address, wdata, WORD, rdata, error, aborted);
+      begin
+        @(posedge hclk);
+        #(INPUT_DELAY_NS);
+        if (dut.u_fabric_reset.rst_n_out !== !late)
+          fail($sformatf("%s: fabric_rst_n %b just after edge 2", name, dut.u_fabric_reset.rst_n_out));
+      end
+    join
+
+    // Check the edge, the wait states and the response
+    if (address_taken_ns < taking_edge_ns - 0.01 || address_taken_ns > taking_edge_ns + 0.01)
+      fail($sformatf("%s: address phase taken at %0.3f ns, edge 2 is at %0.3f ns", name, address_taken_ns,
+                     taking_edge_ns));
+    if (aborted || error) fail($sformatf("%s: error %b aborted %b", name, error, aborted));
+    if (data_waits == 0) fail($sformatf("%s: data phase ends without a wait state", name));
+    $display("shared bus: %s taken at %0.3f ns, %s after %0d wait states, ahb_hrdata %h", name,
+             address_taken_ns, response(error, aborted), data_waits, rdata);
+  endtask
+
+  task automatic test_shared_bus();
+    logic [31:0] data;
+    bit error;
+
+    shared_bus = 1;
+    for (int late = 0; late < 2; late++) begin
+      // Read ID in the window
+      shared_bus_access(late, 1'b0, REG_ID, '0, data, error);
+      if (data !== ID_VALUE) fail($sformatf("ID reads %h after an early address phase, expected %h", data, ID_VALUE));
+
+      // Write LIST_BASE_LO in the window and read it back
+      ahb_write(REG_LIST_BASE_LO, 32'h0);
+      shared_bus_access(late, 1'b1, REG_LIST_BASE_LO, LIST_BASE_PATTERN, data, error);
+      repeat (4) @(posedge hclk);
+      ahb_expect(REG_LIST_BASE_LO, LIST_BASE_PATTERN, "LIST_BASE_LO after an early address phase");
+    end
+  endtask
+
   // Sequence
 
   initial begin
@@ -1208,6 +1298,7 @@ module helicon_grf_tb;
     else if (test == "stalls") test_stalls();
     else if (test == "registers") test_registers();
     else if (test == "hit_batches") test_hit_batches();
+    else if (test == "shared_bus") test_shared_bus();
     else fail($sformatf("unknown test %s", test));
     repeat (20) @(posedge clk);
     finish();

@@ -78,6 +78,17 @@ run_broken port_synchronizer rtl/helicon_grf.sv \
   "while the core is in reset" \
   u_port_reset
 
+# Give the bridge a synchronizer of rst_n that rst_n clears at once, so that the bridge flops can see
+# one fall of rst_n on opposite sides of an hclk edge
+run_broken core_reset_view rtl/ahb_slave.sv \
+  "/^  bit_sync u_core_reset_sync (\$/,/^  );\$/c\\
+  reset_sync u_core_reset_sync (\\
+    .clk      (hclk),\\
+    .rst_n_in (rst_n),\\
+    .rst_n_out(core_rst_n)\\
+  );" \
+  "ns, phase 5, rst_n split at an hclk edge: "
+
 # Add an output that neither list classifies
 run_broken spare_output rtl/helicon_grf.sv \
   "s/^  output logic \[SCAN_CHAINS-1:0\] scan_out$/&,\n  output logic                   spare_flag/;s/^  assign scan_out = '0;$/&\n  assign spare_flag = 1'b0;/" \

@@ -16,7 +16,7 @@ module reset_tb;
   localparam real HCLK_PHASE_NS = 0.37;
   localparam real INPUT_DELAY_NS = 0.1;
   localparam real DRIVE_DELAY_NS = 0.2;
-  localparam real TIME_LIMIT_NS = 200000.0;
+  localparam real TIME_LIMIT_NS = 250000.0;
 
   localparam int SYNC_EDGES = 2;
   localparam int SETTLE_CYCLES = 4;
@@ -797,6 +797,184 @@ module reset_tb;
     $display("%s: TRIANGLES reads %0d", phase, data);
   endtask
 
+  // Split of rst_n across an hclk edge
+
+  // Each case starts a whole number of common periods of clk and hclk (2,500 and 1,111 cycles) after
+  // the first, so that both clocks stand at the same phase in every case
+  localparam real CASE_PERIOD_NS = 2777.5;
+  localparam real SPLIT_NS = 0.003;
+  localparam int SPLIT_FLOPS = 6;
+  localparam int RISE_WAIT_CYCLES = 40;
+  localparam int ID_READ_LIMIT = 200;
+  localparam logic [31:0] ID_VALUE = 32'h4752_0006;
+
+  localparam logic [SPLIT_FLOPS-1:0] RESPONSE_MASK = 6'h08;
+  localparam logic [SPLIT_FLOPS-1:0] REQUEST_MASK = 6'h20;
+
+  string split_flop_name [SPLIT_FLOPS] = '{"state[0]", "state[1]", "state[2]", "hresp_q", "hreadyout_q",
+                                           "bridge_request"};
+
+  function automatic logic [SPLIT_FLOPS-1:0] split_flops();
+    return {dut.u_ahb.bridge_request, dut.u_ahb.hreadyout_q, dut.u_ahb.hresp_q, dut.u_ahb.state};
+  endfunction
+
+  // Write the state bit by bit, because Icarus refuses a plain vector assigned to the enum
+  task automatic deposit_split_flops(input logic [SPLIT_FLOPS-1:0] value);
+    dut.u_ahb.state[0] = value[0];
+    dut.u_ahb.state[1] = value[1];
+    dut.u_ahb.state[2] = value[2];
+    dut.u_ahb.hresp_q = value[3];
+    dut.u_ahb.hreadyout_q = value[4];
+    dut.u_ahb.bridge_request = value[5];
+  endtask
+
+  function automatic string split_flop_list(input logic [SPLIT_FLOPS-1:0] mask);
+    string names;
+    names = "";
+    for (int number = 0; number < SPLIT_FLOPS; number++)
+      if (mask[number]) names = {names, " ", split_flop_name[number]};
+    if (names == "") return "none";
+    return names.substr(1, names.len() - 1);
+  endfunction
+
+  function automatic string response(input logic [31:0] data, input bit error, input bit aborted);
+    if (aborted) return "aborted";
+    if (error) return "ERROR";
+    return $sformatf("OKAY %h", data);
+  endfunction
+
+  // Assert rst_n with the read still waiting and its acknowledge not yet back
+  task automatic split_fall();
+    if (ahb_hreadyout !== 1'b0 || dut.u_ahb.bridge_acknowledge !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b bridge_acknowledge %b as rst_n falls, the read must still wait",
+                     ahb_hreadyout, dut.u_ahb.bridge_acknowledge));
+    rst_n = 1'b0;
+  endtask
+
+  // Run one case from a full reset at start_ns. A STATUS read is cut by rst_n, which falls SPLIT_NS after
+  // or before the hclk edge E that follows the rise of the read's request. Just after E the flops are
+  // returned in at_edge, and those in mask take their value from after_value.
+  task automatic split_case(input string name, input real start_ns, input bit fall_after,
+                            input logic [SPLIT_FLOPS-1:0] mask, input logic [SPLIT_FLOPS-1:0] after_value,
+                            output logic [SPLIT_FLOPS-1:0] at_edge);
+    logic [31:0] cut_data;
+    logic [31:0] data;
+    bit cut_error;
+    bit cut_aborted;
+    bit error;
+    bit aborted;
+    real edge_ns;
+    real read_ns;
+    int limit;
+    int cycles;
+    int errors_before;
+    string outcome;
+    string verdict;
+
+    // Reset both domains
+    if ($realtime > start_ns) fail($sformatf("%s: the last case ran past this one's start", name));
+    #(start_ns + 0.3 - $realtime);
+    errors_before = errors;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(30.0);
+    @(posedge hclk);
+    #(0.8);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_windows();
+    ahb_read(REG_ID, data);
+
+    // Cut a STATUS read at E
+    at_edge = 'x;
+    fork
+      ahb_access(1'b0, REG_STATUS, '0, cut_data, cut_error, cut_aborted);
+      begin
+        limit = 0;
+        do begin
+          @(posedge hclk);
+          edge_ns = $realtime;
+          #(0.1);
+        end while (dut.u_ahb.bridge_request !== 1'b1 && ++limit < AHB_WAIT_LIMIT);
+        edge_ns += 2.0 * HCLK_HALF_NS;
+        if (!fall_after) begin
+          #(edge_ns - SPLIT_NS - $realtime);
+          split_fall();
+        end
+        #(edge_ns + 0.001 - $realtime);
+        at_edge = split_flops();
+        if (mask != '0) deposit_split_flops((at_edge & ~mask) | (after_value & mask));
+        if (fall_after) begin
+          #(edge_ns + SPLIT_NS - $realtime);
+          split_fall();
+        end
+      end
+    join
+    if (cut_aborted || !cut_error)
+      fail($sformatf("%s: STATUS read cut by rst_n ends %s", name, response(cut_data, cut_error, cut_aborted)));
+
+    // Release rst_n and read ID once the window after the rise has passed
+    repeat (20) @(posedge clk);
+    #(0.45 * (CLK_HIGH_NS + CLK_LOW_NS));
+    rst_n = 1'b1;
+    repeat (RISE_WAIT_CYCLES) @(posedge hclk);
+    read_ns = $realtime;
+    ahb_access(1'b0, REG_ID, '0, data, error, aborted);
+    cycles = int'(($realtime - read_ns) / (2.0 * HCLK_HALF_NS));
+    outcome = response(data, error, aborted);
+    if (cycles > ID_READ_LIMIT) outcome = "still waiting";
+    if (aborted || error || data !== ID_VALUE || cycles > ID_READ_LIMIT)
+      fail($sformatf("%s: ID read after rst_n rose %s after %0d hclk cycles", name, outcome, cycles));
+
+    verdict = errors == errors_before ? "" : ", missed";
+    $display("%s: %s: flops at E %b, STATUS read %s, ID read %s after %0d hclk cycles%s", phase, name, at_edge,
+             response(cut_data, cut_error, cut_aborted), outcome, cycles, verdict);
+    wait_windows();
+  endtask
+
+  task automatic split_resets();
+    logic [SPLIT_FLOPS-1:0] after_value;
+    logic [SPLIT_FLOPS-1:0] before_value;
+    logic [SPLIT_FLOPS-1:0] at_edge;
+    logic [SPLIT_FLOPS-1:0] differ;
+    logic [SPLIT_FLOPS-1:0] mask;
+    real origin_ns;
+    int errors_before;
+    int cases;
+    int misses;
+
+    phase = "phase 5, rst_n split at an hclk edge";
+    early_resolution = 0;
+    @(posedge hclk);
+    origin_ns = $realtime;
+    $display("%s: flops shown as bridge_request hreadyout_q hresp_q state[2:0], one case every %0.1f ns", phase,
+             CASE_PERIOD_NS);
+
+    // Capture the flops with rst_n falling just after E, then just before it
+    split_case("rst_n after E", origin_ns + CASE_PERIOD_NS, 1, '0, '0, after_value);
+    split_case("rst_n before E", origin_ns + 2.0 * CASE_PERIOD_NS, 0, '0, '0, before_value);
+    $display("%s: flops differ in %s", phase, split_flop_list(after_value ^ before_value));
+
+    // Give the flops each mix of the two views. A masked flop whose views agree keeps its value, so only
+    // masks within the differing flops are run, together with the request alone and the response alone,
+    // the two mixes that leave the request high after ERROR or end the read OKAY.
+    differ = after_value ^ before_value;
+    cases = 2;
+    misses = 0;
+    for (int number = 1; number < 2 ** SPLIT_FLOPS; number++) begin
+      mask = SPLIT_FLOPS'(number);
+      if ((mask & ~differ) != '0 && mask != REQUEST_MASK && mask != RESPONSE_MASK) continue;
+      errors_before = errors;
+      cases++;
+      split_case($sformatf("rst_n before E, mask %02h (%s)", mask, split_flop_list(mask)),
+                 origin_ns + real'(cases) * CASE_PERIOD_NS, 0, mask, after_value, at_edge);
+      if (at_edge !== before_value)
+        fail($sformatf("mask %02h: flops at E %b, %b in the case without a mask", mask, at_edge, before_value));
+      if (errors != errors_before) misses++;
+    end
+    $display("%s: %0d masks run, %0d missed", phase, cases - 2, misses);
+  endtask
+
   // Run
 
   initial begin
@@ -827,6 +1005,9 @@ module reset_tb;
     fabric_reset_alone();
     if (errors != 0) finish();
     both_resets();
+    if (errors != 0) finish();
+    split_resets();
+    if (errors != 0) finish();
 
     phase = "end";
     wait_windows();

@@ -255,8 +255,9 @@ end in ``RESET FAIL``, one of them with the reset of ``axi_arvalid`` removed,
 one with the gates on a synchronizer of their own again, which then
 releases a cycle before the core (design review CL1), and one with the
 bridge's view of ``rst_n`` cleared by ``rst_n`` at once again (CL11). Icarus takes the else branch of an ``if`` whose
-condition is X, so an X that reaches only a branch condition is not seen. Both
-targets run in CI.
+condition is X, so an X that reaches only a branch condition is not seen. CI
+runs ``make reset-sim``, and ``make signoff`` runs both targets among its own
+checks.
 
 Scan shift simulation
 ---------------------

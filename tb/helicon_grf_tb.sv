@@ -211,6 +211,7 @@ module helicon_grf_tb;
   logic data_phase_here = 1'b0;
   real  address_taken_ns = 0.0;
   int   data_waits = 0;
+  int   on_time_waits [2];
 
   assign ahb_hready = shared_bus && !data_phase_here ? 1'b1 : ahb_hreadyout;
 
@@ -1214,8 +1215,9 @@ module helicon_grf_tb;
 
   // Reset the fabric and release hresetn just after an hclk edge (edge 0). The access starts after edge 1,
   // and the bus takes its address phase at edge 2 with HREADY from the other slave, before the synchronized
-  // release. With late set, the first stage of the fabric synchronizer is held low across edge 1, as if it
-  // had resolved one edge late, so the release moves from edge 2 to edge 3.
+  // release. With late set, hresetn rises just after edge 1 instead while the master starts at the same
+  // time, which the block sees as a first synchronizer stage that resolved one edge late: the release moves
+  // from edge 2 to edge 3. The bench may not reach inside the design to force that stage.
   task automatic shared_bus_access(input bit late, input bit write, input logic [11:0] address,
                                    input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
     bit aborted;
@@ -1232,24 +1234,17 @@ module helicon_grf_tb;
     #(DRIVE_DELAY_NS) hresetn = 1'b0;
     #(20.0);
     @(posedge hclk);
-    #(0.3) hresetn = 1'b1;
-    if (late) force dut.u_fabric_reset.stage = 1'b0;
+    if (!late) #(0.3) hresetn = 1'b1;
 
     // Start the access after edge 1
     @(posedge hclk);
     taking_edge_ns = $realtime + HCLK_PERIOD_NS;
-    #(DRIVE_DELAY_NS);
-    if (late) release dut.u_fabric_reset.stage;
-    data_waits = 0;
     fork
-      ahb_access_now(write, address, wdata, WORD, rdata, error, aborted);
-      begin
-        @(posedge hclk);
-        #(INPUT_DELAY_NS);
-        if (dut.u_fabric_reset.rst_n_out !== !late)
-          fail($sformatf("%s: fabric_rst_n %b just after edge 2", name, dut.u_fabric_reset.rst_n_out));
-      end
+      if (late) #(0.3) hresetn = 1'b1;
+      #(DRIVE_DELAY_NS);
     join
+    data_waits = 0;
+    ahb_access_now(write, address, wdata, WORD, rdata, error, aborted);
 
     // Check the edge, the wait states and the response
     if (address_taken_ns < taking_edge_ns - 0.01 || address_taken_ns > taking_edge_ns + 0.01)
@@ -1257,6 +1252,10 @@ module helicon_grf_tb;
                      taking_edge_ns));
     if (aborted || error) fail($sformatf("%s: error %b aborted %b", name, error, aborted));
     if (data_waits == 0) fail($sformatf("%s: data phase ends without a wait state", name));
+    if (!late) on_time_waits[write] = data_waits;
+    else if (data_waits <= on_time_waits[write])
+      fail($sformatf("%s: %0d wait states, no more than the %0d of the release on time", name, data_waits,
+                     on_time_waits[write]));
     $display("shared bus: %s taken at %0.3f ns, %s after %0d wait states, ahb_hrdata %h", name,
              address_taken_ns, response(error, aborted), data_waits, rdata);
   endtask

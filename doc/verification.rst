@@ -86,7 +86,10 @@ not show a cycle lost in the vertex reads.
        after an address phase with ``ahb_hsel`` at 0. A read of ID and a
        write of ``LIST_BASE_LO`` start in the first cycle after
        ``hresetn`` rises and are taken before the synchronized release,
-       once with the release on time and once one edge late (CL10)
+       once with the release on time and once one edge late, while the
+       idle bus carries another address. An unaligned write and a read
+       with the core in reset, taken the same way, must each get their
+       ERROR after one wait state for the release (CL10)
 
 Assembly asserts that a batch retires only as its last vertex is loaded
 into the output register. That assertion, not the bench's data check, is

@@ -1219,7 +1219,8 @@ module helicon_grf_tb;
   // time, which the block sees as a first synchronizer stage that resolved one edge late: the release moves
   // from edge 2 to edge 3. The bench may not reach inside the design to force that stage.
   task automatic shared_bus_access(input bit late, input bit write, input logic [11:0] address,
-                                   input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+                                   input logic [31:0] wdata, input bit expect_error, output logic [31:0] rdata,
+                                   output bit error);
     bit aborted;
     real taking_edge_ns;
     string name;
@@ -1244,15 +1245,33 @@ module helicon_grf_tb;
       #(DRIVE_DELAY_NS);
     join
     data_waits = 0;
-    ahb_access_now(write, address, wdata, WORD, rdata, error, aborted);
+
+    // Put an aligned word address on the idle bus once the data phase has begun, as a master's next
+    // address phase may, so that only what the block kept at edge 2 can decide the response
+    fork
+      ahb_access_now(write, address, wdata, WORD, rdata, error, aborted);
+      begin
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS + 0.1);
+        ahb_haddr = 12'h000;
+        ahb_hsize = WORD;
+      end
+    join
 
     // Check the edge, the wait states and the response
     if (address_taken_ns < taking_edge_ns - 0.01 || address_taken_ns > taking_edge_ns + 0.01)
       fail($sformatf("%s: address phase taken at %0.3f ns, edge 2 is at %0.3f ns", name, address_taken_ns,
                      taking_edge_ns));
-    if (aborted || error) fail($sformatf("%s: error %b aborted %b", name, error, aborted));
+    if (aborted || error != expect_error)
+      fail($sformatf("%s: error %b aborted %b, expected error %b", name, error, aborted, expect_error));
     if (data_waits == 0) fail($sformatf("%s: data phase ends without a wait state", name));
-    if (!late) on_time_waits[write] = data_waits;
+    // The kept address phase is served on the first edge after the release, as one sampled there, so a
+    // refused one gets its two-cycle ERROR after one wait state for the release, two when the release is late
+    if (expect_error) begin
+      if (data_waits != 2 + late)
+        fail($sformatf("%s: ERROR after %0d wait states, expected %0d", name, data_waits, 2 + late));
+    end
+    else if (!late) on_time_waits[write] = data_waits;
     else if (data_waits <= on_time_waits[write])
       fail($sformatf("%s: %0d wait states, no more than the %0d of the release on time", name, data_waits,
                      on_time_waits[write]));
@@ -1267,15 +1286,30 @@ module helicon_grf_tb;
     shared_bus = 1;
     for (int late = 0; late < 2; late++) begin
       // Read ID in the window
-      shared_bus_access(late, 1'b0, REG_ID, '0, data, error);
+      shared_bus_access(late, 1'b0, REG_ID, '0, 1'b0, data, error);
       if (data !== ID_VALUE) fail($sformatf("ID reads %h after an early address phase, expected %h", data, ID_VALUE));
 
       // Write LIST_BASE_LO in the window and read it back
       ahb_write(REG_LIST_BASE_LO, 32'h0);
-      shared_bus_access(late, 1'b1, REG_LIST_BASE_LO, LIST_BASE_PATTERN, data, error);
+      shared_bus_access(late, 1'b1, REG_LIST_BASE_LO, LIST_BASE_PATTERN, 1'b0, data, error);
       repeat (4) @(posedge hclk);
       ahb_expect(REG_LIST_BASE_LO, LIST_BASE_PATTERN, "LIST_BASE_LO after an early address phase");
     end
+
+    // Send an unaligned write of LIST_BASE_LO in the window, which must end with ERROR and leave the register
+    ahb_write(REG_LIST_BASE_LO, 32'h0);
+    shared_bus_access(1'b1, 1'b1, REG_LIST_BASE_LO | 12'h002, LIST_BASE_PATTERN, 1'b1, data, error);
+    repeat (4) @(posedge hclk);
+    ahb_expect(REG_LIST_BASE_LO, 32'h0, "LIST_BASE_LO after an unaligned early address phase");
+
+    // Read ID in the window while the core is in reset, which must end with ERROR
+    @(posedge clk);
+    #(DRIVE_DELAY_NS) rst_n = 1'b0;
+    shared_bus_access(1'b0, 1'b0, REG_ID, '0, 1'b1, data, error);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS) rst_n = 1'b1;
+    repeat (40) @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, "ID after the core reset");
   endtask
 
   // Sequence

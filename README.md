@@ -98,6 +98,11 @@ or a failing test, named in its commit. Since the freeze:
 - 355816d: a stalled replay keeps its taken count in the batch builder
   (CL6), a fault that the lookup model found at five index values and that
   only `TAG_SLOTS` of 9 or 10 can reach.
+- b28dbc1: the register bridge keeps an address phase that a bus with other
+  slaves takes before the synchronized release of `hresetn` (CL10), and its
+  `hclk` half takes `rst_n` through a synchronizer that asserts on an `hclk`
+  edge, so that no two of its flops can see one fall of `rst_n` on opposite
+  sides of an edge (CL11), from two failing cases of the bridge's resets.
 
 These fixes and synthesis variation moved the starting utilization to
 48.5% in R14 (R12: 48.2%). The floorplan check holds it within 1 point of

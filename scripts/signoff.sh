@@ -27,7 +27,7 @@ signoff_status=$?
 tail -40 build/logs/signoff-run.log
 verdict=$(grep -E '^SIGNOFF ' build/logs/signoff-run.log | tail -1)
 echo "signoff: verdict ${verdict:-none}"
-[[ $signoff_status -eq 0 && $verdict == "SIGNOFF PASS" ]]
+[[ $signoff_status -eq 0 && $verdict =~ ^SIGNOFF\ PASS\  ]]
 record "sign-off command (${verdict:-no verdict})" $?
 
 # Run the project's own checks on the final database

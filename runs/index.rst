@@ -218,6 +218,24 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0 (router); sign-off routing and DRC pass
      - 7,018
+   * - `R23 <r24_bridge_resets.html>`__
+     - 694bbb8, clean ``make signoff`` of 677c966
+     - global route (stopped on 3 overflows after its repair)
+     - +34.4 (placed), +5.0 (tree), -32.2 (global route, before repair)
+     - 0, 0, -
+     - -4.6, +3.0, -
+     - 3
+     -
+     - 7,018
+   * - `R24 <r24_bridge_resets.html>`__
+     - b28dbc1, clean ``make signoff``, placement restarted at 4032951
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - +51.2 (placed), +63.6 (tree), +38.4 (global route), -7.4 (routed), +29.3 (after ECO), +29.3 (sign-off)
+     - 0, 0, 0, -0.007, 0, 0
+     - -4.0, +0.1, +11.6, -3.8, +10.2, +10.2
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 6,987
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

@@ -147,3 +147,38 @@ size          2/2     pass, 51,698 cells at synthesis, 60,836 placed
 Every other check passed. The port window item now stands in
 ``signoff/pending``; the clocks check run alone on R22 with that row
 (``signoff run --only clocks``) ended ``SIGNOFF PARTIAL ... open: clocks``.
+
+Run R24
+-------
+
+The whole command ran on R24's layout (``runs/r24_bridge_resets.rst``), the
+flow and RTL of commit c0ef7e7, with ``--record``, and wrote R24's figures
+to ``runs/signoff.csv``::
+
+    SIGNOFF PASS helicon_grf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============  ======  ===================================================================
+Check         Items   Result in R24
+============  ======  ===================================================================
+slack         42/42   pass: setup +29.3 ps at SS (``u_dispatch.read_group[0]`` into
+                      ``entry_data[0][3]``), hold +10.2 ps at FF, output setup +42.8 ps
+clocks        16/16   pass: 0 of 2,269 port registers beyond the 55.55 ps window at SS,
+                      worst ``u_vertex_store.address[5]`` at +45.5 ps; TT +34.1 ps and
+                      FF +29.1 ps; clock-pin slew 37.1 ps at TT
+electrical    13/13   pass, 0 pins over, worst slew 285.4 ps at SS
+routing       6/6     pass, 590,952 um of wire, 687,450 vias, 0 violations
+drc           3/3     pass, 66 windows drawn
+lvs           7/7     pass, with the SRAMs as black boxes by their LEF pins
+crossings     8/8     pass, ``rst_n`` into the bridge's ``hclk`` synchronizer under the
+                      reset entry
+power, ir     4/4,    pass, 69.6 mW; 1.94% on VDD and 1.56% on VSS
+              2/2
+bench         16/16   pass, with ``test=shared_bus``
+coverage      3/3     pass, 98.9% of lines and 98.7% of branches
+mutants       2/2     pass, 30 of 30 and 19 of 20, survivor 97
+gatesim       24/24   pass on the synthesized and the final netlist
+size          2/2     pass, 51,289 cells at synthesis, 60,263 placed
+============  ======  ===================================================================
+
+Every check that applies passed, so R24 is signed off. The pending list held
+only the project's own correlation row.

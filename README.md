@@ -9,79 +9,74 @@ to four shader cores in batches of up to 16, stores the shaded vertices in a
 index order. It is one flat block on the ASAP7 PDK, with a 900 MHz core clock
 and a 400 MHz AHB-Lite configuration port.
 
-![Block of run R22](runs/images/r22_final_path.png)
+![Block of run R24](runs/images/r24_final_path.png)
 
-*The final database of run R22, the latest whole sign-off run, 211.95 x
+*The final database of run R24, the latest whole sign-off run, 211.95 x
 141.30 um: the eight vertex store macros in four facing pairs along the north
 edge, the primitive store upright under the fourth pair, the M7 corridor kept
 free for the chip's L2 bus (hatched), the placed cells coloured by unit (grey:
 cells without a unit in their name, such as repair and hold buffers), the clock
 tree of `clk` as dark lines, and in red the worst setup path as sign-off reads
-it (+13.0 ps), from a tag bank's `replay_select` register through the lookup
-compare to the tag's `open_valid` register. Drawn by `make block-image
-BLOCK_IMAGE_PATH=1` with the final SPEF; no route layer is shown. Release
-1.0's picture is `runs/images/r14_block.png`.*
+it (+29.3 ps), from dispatch's `read_group` register to its `entry_data`
+registers. Drawn by `make block-image BLOCK_IMAGE_PATH=1` with the final SPEF;
+no route layer is shown. Release 1.0's picture is `runs/images/r14_block.png`.*
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is commit 355816d, tagged
-`v1.0`; its release run R14 (`runs/r14_release.rst`) ended `SIGNOFF FAIL
-... 24 passed; failed: crossings, record; open: slack, clocks, electrical`.
+The block is **signed off** by run R24 (`runs/r24_bridge_resets.rst`). Its
+whole sign-off command, run with `--record`, ended:
 
-The latest whole sign-off run is R22 (`runs/r22_vt_closure.rst`): one `make
-signoff` from a clean checkout of commit 53c1cb2 with `build/` a link to an
-empty folder, stopped after the ECO stage and started again in the same
-build at commit b59ee26, which adds the threshold-voltage closure stage
-(`make eco-vt`). Make found the inputs of every stage up to the ECO stage
-unchanged and ran the new stage, the final stage, the whole sign-off command
-and the project's own checks, so the figures are those of b59ee26's flow.
-The sign-off command, run with `--record`, ended:
+    SIGNOFF PASS helicon_grf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL helicon_grf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+R24 is one `make signoff` from a clean checkout of commit b28dbc1, with
+`build/` a link to an empty folder. Its placement stage stopped on a setup
+check that the new bridge synchronizer tripped. The checkout was brought to
+commit 4032951, which changes only that check, and `make signoff` was started
+again in the same build. Make found the synthesis and floorplan inputs
+unchanged and ran every later stage. Commits that touch only the testbench,
+the documents, the crossing configuration and the pending list were pulled
+in before the sign-off command started, so the figures are those of commit
+c0ef7e7's flow and RTL. No tag marks it as a release.
 
-It failed on one item: at SS, 2 of 2,268 port registers lie beyond the
-55.55 ps window about the mean clock arrival, the worst by 15.1 ps. That
-register, `u_tag.g_bank[0].u_bank.g_entry[8].data[22]`, is the head of scan
-chain 11, which the window counts through `scan_in[11]`, and sits behind one
-of three tag clock gates that the tree stage's gate tapping left on a leaf
-net. The project's own tree check did not count the chain ends and passed;
-it now does, and fails R22 at the tree stage and on the final database. The
-row stands in `signoff/pending`, and the clocks check run alone on R22 with
-it (`signoff run --only clocks`) reads the item as open. Every other check
-passes, setup and hold included. The head carries the stage guard bands and
-the layer RC table remade from R22, and a tree stage that heads each scan
-chain with a flop that no clock gate clocks (4bd241b, tried at the tree
-stage only), so a new run of its flow will not repeat R22's stages exactly.
+The project's own checks on R24 passed but for the global-route
+correlation, an own target that stays in `signoff/pending`. The head differs
+from c0ef7e7 in the documents, in the summary of `make signoff` (which had
+counted R24's pass as a failed item, because it compared the whole verdict
+line), and in the stage guard bands and layer RC table remade from R24, so a
+new run of the head will not repeat R24's stages exactly. Release 1.0 is
+commit 355816d, tagged `v1.0`; its release run R14 (`runs/r14_release.rst`)
+ended `SIGNOFF FAIL ... 24 passed; failed: crossings, record; open: slack,
+clocks, electrical`.
 
 The table gives the requirements' targets against R14, the release run,
-and R22, the latest whole sign-off run (commit b59ee26's flow).
+and R24, the latest whole sign-off run (commit c0ef7e7's flow and RTL).
 
-| Target | Limit | R14 (release 1.0) | R22 (latest) | State |
+| Target | Limit | R14 (release 1.0) | R24 (latest) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns | +13.0 ps (tag `replay_select` to `open_valid`); output setup +40.0 ps | met |
-| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints | +9.3 ps (a scan input into a tag register's scan pin) | met |
-| Slew and capacitance at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps | 0 pins over, worst 284.7 ps | met |
-| Clock-pin slew at TT | 60 ps | 30.3 ps | 27.0 ps | met |
-| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps | 2 of 2,268 over at SS, worst +70.7 ps (a scan chain head behind a late tag clock gate); met at TT (+50.6 ps) and FF (+39.1 ps) | open |
+| Core clock, setup at SS | 900 MHz, WNS >= 0 | -47.3 ps, 55 endpoints, -1.30 ns | +29.3 ps (dispatch `read_group` to `entry_data`); output setup +42.8 ps | met |
+| Hold at FF, `func` and `shift` | >= 0 ps | -5.9 ps, 2 endpoints | +10.2 ps (a replay register into a tag register's scan pin) | met |
+| Slew and capacitance at SS | Liberty's 320 ps | 13 pins over, worst 347.8 ps | 0 pins over, worst 285.4 ps | met |
+| Clock-pin slew at TT | 60 ps | 30.3 ps | 37.1 ps | met |
+| Port registers near the mean | 5% of the period, 55.6 ps | 514 of 2,266 over at SS, worst +97.8 ps | 0 of 2,269 over; worst +45.5 ps at SS, +34.1 ps at TT, +29.1 ps at FF | met |
 | Fabric clock | 400 MHz | no `hclk` endpoint misses | no `hclk` endpoint misses | met |
-| Reset and clock crossings | the sign-off crossing check | 7 of 8 (handshake reset) | 8 of 8 | met |
-| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS | 39 chains of 269-270 on `clk`, 1 of 90 on `hclk`, ordered by clock leaf; SCAN PASS, and the cut chain fails alone | met |
-| SLVT share | at most 25% | 0% | 0% (LVT 9.0% of the core cells) | met |
-| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500, 29,949 um2; 48.4% | met within 1 point |
+| Reset and clock crossings | the sign-off crossing check | 7 of 8 (handshake reset) | 8 of 8, `rst_n` into the bridge's `hclk` synchronizer under the reset entry | met |
+| Scan chains | at most 300 flops, one clock each, 100 MHz shift | 39 chains of 268-269 on `clk`, 1 of 90 on `hclk`; SCAN PASS | 39 chains of 269-270 on `clk`, 1 of 94 on `hclk`, ordered by clock leaf, 17 chain heads behind a clock gate replaced by an ungated flop; SCAN PASS, and the cut chain fails alone | met |
+| SLVT share | at most 25% | 0% | 0% (LVT 8.4% of the core cells) | met |
+| Outline and starting utilization | 1.5 : 1, 48% | 1.500; 48.5% | 1.500, 29,949 um2; 48.2% | met within 1 point |
 | Pin edges | shader north, setup east, AXI south, AHB and clocks west | 0 misplaced | 0 misplaced | met |
 | DRC | no class of error beyond a stock block's | 0 in the 66 windows drawn | pass (3 of 3, 66 windows drawn) | met |
-| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um | 0 violations, 598,416 um; routing check 6 of 6 | met |
+| Routing | signals M1 to M7, a third of M7 free, power M8 and M9 | M2 to M7, 0 violations, 751,624 um | 0 violations, 590,952 um; routing check 6 of 6 | met |
 | LVS (wires traced to pins) | the sign-off check | pass | pass (7 of 7) | met |
-| Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.88% and 1.61% | met |
-| Power on the workload | | 70.9 mW (SRAMs by their Liberty figures) | 69.7 mW | |
-| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 84.2 ps at the tree stage and 105.5 ps on the final database, SRAM pins within 11.6 ps, 1,356 hold buffers; port registers counted with the chain ends: 1 beyond at the tree stage (+61.5 ps), 2 on the final database (+70.7 ps) | open (same cause as the port window) |
-| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean +0.7 ps, sigma 12.2 ps, 21 beyond 30 ps (R20: mean -0.2 ps, sigma 12.8 ps, 25 beyond) | open; best figure R22 |
-| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | every judged layer (M2 to M7) within 0.1% in R and 0.9% in C; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
-| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 106, 63 and 38 ps, each at least the stage's WNS loss | remade from R22 |
+| Static IR drop | at most 3% per rail | 1.97% and 1.50% | 1.94% and 1.56% | met |
+| Power on the workload |  | 70.9 mW (SRAMs by their Liberty figures) | 69.6 mW | |
+| Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 77.2 ps at the tree stage and 97.6 ps on the final database, port registers (chain ends counted) within 46.7 and 45.5 ps, SRAM pins within 10.0 ps, 1,353 hold buffers | met |
+| Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean -6.8 ps, sigma 16.2 ps, 76 beyond 30 ps (R22: mean +0.7 ps, sigma 12.2 ps, 21 beyond) | open; best figure R22 |
+| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | the table remade from R24: every judged layer (M2 to M7) within 0.2% in R and 3.4% in C; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
+| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 77, 72 and 46 ps, each at least the stage's WNS loss | remade from R24 |
 | Hit throughput | at most 3,030 cycles per 1,000 triangles | 3,000 | 3,000 | met |
 | Commit to first vertex | at most 6 cycles | 4 cycles by design, asserted | the same | met |
-| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,698 cells at synthesis, 60,836 placed cells in the final database (sign-off's count), 70.5% utilization | met |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | met |
+| Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,289 cells at synthesis, 60,263 placed cells in the final database (sign-off's count), 70.3% utilization | met |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15; 98.4% and 98.5%; 29 of 30 and 19 of 20 | 16 of 16; 98.9% and 98.7%; 30 of 30 and 19 of 20 | met |
 
 ### RTL freeze
 
@@ -130,7 +125,7 @@ Release 1.0 (commit 355816d, tag `v1.0`) hands over:
 
 At release 1.0's own commit `make check` fails the floorplan check's
 utilization item (48.5% against 48% within 0.5 points); later commits widen
-that band, fix the crossing (694bbb8) and change the flow (R15 to R22). The
+that band, fix the crossing (694bbb8) and change the flow (R15 to R24). The
 release run's figures are those of the R14 column above.
 
 What is closed:
@@ -147,41 +142,46 @@ What is closed:
   check's survivor 97 (assembly's gate-15 copy of `enable_when_ready`
   stuck at 1) is proved invisible at the setup port by k-induction (`make
   formal`, outside CI); the sign-off command still counts it as surviving.
-- In R22: setup at every corner and mode (+13.0 ps at SS), hold (+9.3 ps),
-  slew and capacitance (0 pins over), clock-pin slew, the crossings, IR
-  drop, routing, DRC and LVS, the fabric clock, scan, power, the views and
-  the abstract check. `make liberty-check` passes at both corners (fast view: worst +0.26 ps).
-- The flow from synthesis to GDS in one `make signoff`: timing-driven
-  placement (CL7), a tree stage with useful skew for input-port registers,
-  gate tapping capped at 16 loads a net (worst clock gate pin slew 108.7 ps
-  at the tree stage, against 303.6 ps in R20), gate balancing and scan
-  chains ordered by clock leaf, a two-round ECO stage on the extracted
+- In R24, the whole sign-off command: setup at every corner and mode
+  (+29.3 ps at SS), hold (+10.2 ps), slew and capacitance (0 pins over),
+  the port window (0 of 2,269 over, worst +45.5 ps at SS), clock-pin slew,
+  the crossings, IR drop, routing, DRC and LVS, equivalence with the RTL,
+  gate-level simulation, the fabric clock, scan and power. Of the own
+  checks, the views, the abstract check, the tree check on the tree stage's
+  and the final database, and `make liberty-check` at both corners (worst
+  -0.23 ps at SS and -0.19 ps at FF).
+- The register bridge's resets (design review CL10 and CL11): an address
+  phase that a bus with other slaves takes before the synchronized release
+  of `hresetn` is kept and served, and the `hclk` half sees the fall of
+  `rst_n` through one registered view. `test=shared_bus` and the reset
+  simulation's fifth phase fail on the RTL before the mend and pass on it.
+- The flow from synthesis to GDS in one `make signoff` (R24: 1 h 27 min to
+  GDS): timing-driven placement (CL7), a tree stage with useful skew for
+  input-port registers, gate tapping capped at 16 loads a net, gate
+  balancing, scan chains ordered by clock leaf with their heads moved off
+  gated flops, a two-round ECO stage on the extracted
   wires, and a threshold-voltage closure stage that changes no wire.
 
 What is open:
 
-- The port window at SS: 2 of 2,268 port registers beyond 55.55 ps, the
-  worst +70.7 ps, the head of scan chain 11 behind one of three tag clock
-  gates that the tree stage left on a leaf net (`signoff/pending`). The fix belongs in the tree
-  stage. Commit 4bd241b makes the chain heads flops that no gate clocks.
-  A trial of the tree stage on R22's placement replaced 18 heads, and the
-  tree check that counts the chain ends passed there, with every port
-  register within 50.9 ps of the mean on estimated wires (scan shift
-  simulation of that database: SCAN PASS). R22's worst register grew 9.2 ps
-  from the tree stage to extraction, so that margin is thin, and the chain
-  tails, which scan_out makes port registers, are left as stitched. No run
-  has taken the change to sign-off. R20's worst miss was also a chain head
-  behind a late tag gate.
-- The own tree check (`make clock-tree-check`) now counts the chain ends as
-  port registers, as sign-off does, and fails R22 for the same registers
-  (`signoff/pending`). In R22 it ran in its earlier form, which left the
-  chain ends out, and passed.
-- The global-route correlation: R22 reads mean +0.7 ps, sigma 12.2 ps and 21 of the worst 1,000 endpoints beyond 30 ps, the best figure yet (R20: 25 beyond; R11: 84). Four changes of the estimate have been measured (the fitted layer RC table of R10, its calibration in R11, the tables remade from R14 and from R18). What is left follows single nets' detours and layer assignment and the guides' excess wire on short nets, which a per-layer table cannot follow. Listed in `signoff/pending`.
-- A clean run of the head from an empty build has not been made. R22's
-  stages up to the ECO stage are those of 53c1cb2, whose inputs make found
-  unchanged at b59ee26, and the head adds the scan head change and the
-  tables remade from R22.
-- The integration notes (`doc/integration.rst`) carry R22's figures, but for the free M7 tracks of the LEF abstract (R14's) and the finding that no input port reaches a macro (R12's), which were not measured again.
+- The global-route correlation, an own target: R24 reads mean -6.8 ps,
+  sigma 16.2 ps and 76 of the worst 1,000 endpoints beyond 30 ps, worse
+  than R22 (+0.7 ps, 12.2 ps, 21 beyond), and the cause of the change was
+  not traced. Four changes of the estimate have been measured (the fitted
+  layer RC table of R10, its calibration in R11, the tables remade from R14
+  and from R18). What is left follows single nets' detours and layer
+  assignment and the guides' excess wire on short nets, which a per-layer
+  table cannot follow. Listed in `signoff/pending`.
+- The global route stage stops on any overflow left after its repairs.
+  Run R23 (commit 677c966, the RTL before the bridge mend) stopped there on
+  3 overflows beside a vertex store macro; R24 routed with none.
+- No run has been made of the head itself, which adds the guard bands and
+  layer RC table remade from R24 and the summary fix of `make signoff` to
+  c0ef7e7's flow.
+- The integration notes (`doc/integration.rst`) carry R24's figures, but
+  for the free M7 tracks of the LEF abstract (R14's) and the finding that no
+  input port reaches a macro (R12's), which were not measured again.
+- Release 1.0 has not been followed by a tagged release of R24.
 
 ## Using it
 
@@ -220,7 +220,7 @@ passed and failed counts. Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make placement-image` | Draws the placed registers coloured by unit |
 | `make model`, `make model-faults` | Runs the two Murphi models, and their seeded faults (outside CI) |
-| `make signoff` | Builds the level to GDS from a clean checkout (R22: 3 h 15 min to GDS at four and eight threads, of which detailed routing took 59 min and the ECO stage 92 min, then 26 min for the sign-off command and about 35 min for the own checks and tables), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
+| `make signoff` | Builds the level to GDS from a clean checkout (R24: 1 h 27 min to GDS at four and eight threads, of which detailed routing took 24 min and the ECO stage 31 min, then 13 min for the sign-off command and 19 min for the own checks and tables; R22 took 3 h 15 min to GDS), runs the whole sign-off command and the project's own checks, and prints what passed; only SIGNOFF PASS counts as signed off |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.

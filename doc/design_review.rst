@@ -312,7 +312,7 @@ Cases from closure
 ------------------
 
 Reading runs R07 to R12 against the requirements gave the cases below, and
-later runs added CL7 (R16), CL8 (R20 and R22) and CL9 (R22). CL10 and CL11
+later runs added CL7 (R16), CL8 (R20 to R24) and CL9 (R22). CL10 and CL11
 are faults of the register bridge's resets, found after R22. Each changes
 the design, the flow or a check, and each names the check or run that covers
 it.
@@ -438,15 +438,15 @@ it.
        (R22: chain 11's head +70.7 ps at SS, behind one of three gates that
        the tapping left on a leaf net). The tree check left the scan ports
        out and passed both runs.
-     - Open; fixed in the flow, not yet through a whole run
+     - Fixed in the flow
      - The tree check counts the chain ends as port registers. The tree
        stage heads each chain with the nearest flop that no gate clocks;
        the chain tails are kept.
-     - ``make clock-tree-check`` on R22's databases after the run: 2,268
-       port registers as in sign-off, 1 beyond at the tree stage (+61.5 ps)
-       and 2 on the final database (+70.7 ps). A trial of the tree stage
-       with the new heads on R22's placement: 18 heads replaced, every port
-       register within 50.9 ps, scan shift simulation passed
+     - ``make clock-tree-check`` on R22's databases: 2,268 port registers
+       as in sign-off, 1 beyond at the tree stage (+61.5 ps) and 2 on the
+       final database (+70.7 ps). Run R24: 17 heads replaced, every port
+       register within 46.7 ps at the tree stage and 45.5 ps at sign-off
+       (0 of 2,269 over), scan shift simulation passed
    * - CL9
      - The ECO stage's first round in R22 upsized the far load of a 100 um
        net and legalization moved it; the net was routed again and the

@@ -255,8 +255,9 @@ serpentine first reaches them (``flow/scripts/scan_reorder.tcl``). Where the
 first unit is a flop behind a clock gate, the nearest single flop of the
 chain that no gate clocks becomes the head instead, since sign-off's port
 window counts the head through ``scan_in`` (R22: chain 11's head, behind a
-late tag gate, 70.7 ps after the mean at SS; a trial of the stage on R22's
-placement replaced 18 heads). The last unit is kept. The stage writes
+late tag gate, 70.7 ps after the mean at SS; in R24 the stage replaced 17
+heads and the worst port register at sign-off was 45.5 ps after the mean).
+The last unit is kept. The stage writes
 ``build/flow/reports/4_scan_chains.csv``, which the scan shift simulation
 reads for any database after placement. On R17's placement the leaf changes
 along the chains fell from 8,328 to 1,453 and the tree stage's hold buffers

@@ -618,6 +618,11 @@ Targets), and the script passes only when none lies beyond. The pairs go to
      - 12.2
      - 65.1
      - 21
+   * - R24, table fitted on R22
+     - -6.8
+     - 16.2
+     - 76.5
+     - 76
 
 Run R14's report (``runs/tables/r14_gr_correlation.txt``) read 11.0 ps
 more slack at global route than extraction on average, with 897 of the
@@ -685,6 +690,9 @@ a mean of -27 ps. A per-layer table cannot take out an excess that depends
 on a net's extent in gcells, so the target stays in ``signoff/pending``.
 With the table fitted on R18, R20 and R22 came closest (R22: mean +0.7 ps,
 sigma 12.2 ps, 21 beyond 30 ps, ``runs/tables/r22_gr_correlation.txt``).
+R24, with the table fitted on R22 and the mended bridge RTL, read -6.8 ps,
+16.2 ps and 76 beyond (``runs/tables/r24_gr_correlation.txt``). Its misses
+were not sorted by class.
 
 Clock tree
 ----------

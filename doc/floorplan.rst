@@ -236,12 +236,12 @@ chain nets get buffers where they need them. The flops of each clock are
 ordered along a serpentine of 10.8 um bands and cut into chains of nearly
 equal length.
 
-=====  =======  ======  ================================================
-Chain  Clock    Flops   Note
-=====  =======  ======  ================================================
-0-38   ``clk``  268-269 10,487 flops in all
-39     ``hclk`` 90      the AHB-Lite half and the acknowledge synchronizer
-=====  =======  ======  ================================================
+=====  ========  =======  ================================================
+Chain  Clock     Flops    Note
+=====  ========  =======  ================================================
+0-38   ``clk``   269-270  10,522 flops in all (run R24)
+39     ``hclk``  94       the AHB-Lite half and the bridge's synchronizers
+=====  ========  =======  ================================================
 
 No chain mixes clocks, so none needs a lock-up latch. The first stage of each
 ``bit_sync`` is followed on its chain by its own second stage, so no chain

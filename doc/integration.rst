@@ -483,9 +483,9 @@ take all of the views from one run.
 In the LEF abstract, M7 is obstructed over the whole die except in the
 corridor. Inside the corridor the only M7 obstructions are the landing pads
 of the power grid's via stacks, each extended by the M7 spacing along its
-track. This blocks fewer tracks than the count above. In run R14's abstract
+track. This blocks fewer tracks than the count above. In run R24's abstract
 1,120 tracks were free over the full height, against 1,104 for one third of
-the die's M7 tracks (R14's figure, not measured again on R22). The block's
+the die's M7 tracks. The block's
 own routing obstruction over the corridor is not in the abstract. M1 to M6
 and M8 are obstructed over the whole die. The
 M9 straps are the ``VDD`` and ``VSS`` pins and the rest of M9 is obstructed,

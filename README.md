@@ -179,8 +179,8 @@ What is open:
   layer RC table remade from R24 and the summary fix of `make signoff` to
   c0ef7e7's flow.
 - The integration notes (`doc/integration.rst`) carry R24's figures, but
-  for the free M7 tracks of the LEF abstract (R14's) and the finding that no
-  input port reaches a macro (R12's), which were not measured again.
+  for the finding that no input port reaches a macro (R12's), which was not
+  measured again.
 - Release 1.0 has not been followed by a tagged release of R24.
 
 ## Using it

@@ -236,6 +236,15 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0 (router); sign-off routing and DRC pass
      - 6,987
+   * - `R25 <r24_bridge_resets.html>`__
+     - b28dbc1, clean ``make signoff`` of bc43781 (tables remade from R24)
+     - GDS and whole sign-off (clocks failed on 10 port registers)
+     - +20.8 (after ECO and at sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 6,987
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

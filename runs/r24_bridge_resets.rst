@@ -1,7 +1,7 @@
-R23 and R24 The scan head change, and the register bridge's reset mend
-=======================================================================
+R23 to R25 The scan head change, and the register bridge's reset mend
+======================================================================
 
-R23 and R24 each started as one ``make signoff`` from a clean checkout, with
+R23, R24 and R25 each started as one ``make signoff`` from a clean checkout, with
 ``build/`` a link to an empty folder, at four and eight threads.
 
 - R23 is commit 677c966: the flow of R22 with the stage guard bands and the
@@ -175,9 +175,24 @@ The guard bands remade from R24 are 77, 72 and 46 ps for placement, the
 tree stage and global route (R22's, which R24 used: 106, 63 and 38), and
 the layer RC table remade from R24 holds every judged layer (M2 to M7)
 within 0.2% in R and 3.4% in C on the nets that did not set it
-(``runs/tables/r24_guard_bands.txt``, ``r24_layer_rc.txt``). Both are
-committed as the flow's tables, so a new run of the head will not repeat
-R24's stages exactly.
+(``runs/tables/r24_guard_bands.txt``, ``r24_layer_rc.txt``).
+
+R25: the tables remade from R24
+-------------------------------
+
+R25 is one ``make signoff`` from a clean checkout of bc43781, which carries
+those tables on R24's flow and RTL. Setup was +20.8 ps and hold +10.0 ps at
+sign-off, and routing, DRC and LVS passed, but it ended::
+
+    SIGNOFF FAIL helicon_grf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail port_skew/func/SS/clk: 0.056708 ns (at most 0.05555), u_assembly.items[54]$_DFFE_PP_/CLK at 0.4572, mean 0.4005; 10 of 2266 port registers over
+
+The tree check had shown it before the ECO stage: port registers within
+48.6 ps of the mean at the tree stage, and 10 beyond 55.5 ps on the routed
+database with extracted wires (worst ``u_assembly.items[54]`` at +56.6 ps),
+all registers that the tree stage's useful skew delays. Commit 9177a65 puts
+back the tables that R24 used, so the head's flow is R24's. R25's own checks
+were not waited for.
 
 What was not checked
 --------------------

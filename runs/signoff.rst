@@ -182,3 +182,16 @@ size          2/2     pass, 51,289 cells at synthesis, 60,263 placed
 
 Every check that applies passed, so R24 is signed off. The pending list held
 only the project's own correlation row.
+
+Run R25
+-------
+
+The whole command ran on R25's layout (``runs/r24_bridge_resets.rst``), R24's
+flow and RTL with the guard bands and layer RC table remade from R24, with
+``--record`` in its own checkout; ``runs/signoff.csv`` keeps R24's figures::
+
+    SIGNOFF FAIL helicon_grf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Clocks failed on 10 of 2,266 port registers beyond the window at SS (worst
+``u_assembly.items[54]`` at +56.7 ps). Setup was +20.8 ps and hold +10.0 ps.
+The head keeps R24's tables.

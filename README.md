@@ -39,11 +39,14 @@ in before the sign-off command started, so the figures are those of commit
 c0ef7e7's flow and RTL. No tag marks it as a release.
 
 The project's own checks on R24 passed but for the global-route
-correlation, an own target that stays in `signoff/pending`. The head differs
-from c0ef7e7 in the documents, in the summary of `make signoff` (which had
-counted R24's pass as a failed item, because it compared the whole verdict
-line), and in the stage guard bands and layer RC table remade from R24, so a
-new run of the head will not repeat R24's stages exactly. Release 1.0 is
+correlation, an own target that stays in `signoff/pending`. The head's flow
+and RTL are those of c0ef7e7. It differs in the documents and in the
+summary of `make signoff`, which had counted R24's pass as a failed item
+because it compared the whole verdict line. The stage guard bands and layer
+RC table remade from R24 are kept in `runs/tables/` and are not used: run
+R25, a clean `make signoff` with them, ended `SIGNOFF FAIL ... 27 passed;
+failed: clocks`, with 10 of 2,266 port registers beyond the window at SS
+(worst +56.7 ps against 55.55). Release 1.0 is
 commit 355816d, tagged `v1.0`; its release run R14 (`runs/r14_release.rst`)
 ended `SIGNOFF FAIL ... 24 passed; failed: crossings, record; open: slack,
 clocks, electrical`.
@@ -71,8 +74,8 @@ and R24, the latest whole sign-off run (commit c0ef7e7's flow and RTL).
 | Power on the workload |  | 70.9 mW (SRAMs by their Liberty figures) | 69.6 mW | |
 | Clock tree, own targets (`make clock-tree-check`) | spread 111 ps, port and SRAM pins within 55.5 ps, 1,500 hold buffers at the tree | spread 89.0 ps, 199 port registers beyond, 1,920 hold buffers | spread 77.2 ps at the tree stage and 97.6 ps on the final database, port registers (chain ends counted) within 46.7 and 45.5 ps, SRAM pins within 10.0 ps, 1,353 hold buffers | met |
 | Global-route correlation | within 30 ps over the worst 1,000 endpoints | mean +11.0 ps, sigma 15.2 ps, 103 beyond 30 ps | mean -6.8 ps, sigma 16.2 ps, 76 beyond 30 ps (R22: mean +0.7 ps, sigma 12.2 ps, 21 beyond) | open; best figure R22 |
-| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | the table remade from R24: every judged layer (M2 to M7) within 0.2% in R and 3.4% in C; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
-| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 77, 72 and 46 ps, each at least the stage's WNS loss | remade from R24 |
+| Layer RC table | each layer's R and C within 5% of OpenRCX | every judged layer within 2% | the table in use, remade from R22: every judged layer (M2 to M7) within 0.1% in R and 0.9% in C on R22's held-out nets; remade from R24 and not used: within 0.2% and 3.4%; M1 carries no routed signal and cannot be judged | met (M1 not judged) |
+| Stage guard bands | no smaller than the slack lost from the stage | 186, 105 and 41 ps | 106, 63 and 38 ps in use (remade from R22, R24's); remade from R24: 77, 72 and 46 ps, each at least the stage's WNS loss, not used because R25 missed the port window with them | remade from R22 |
 | Hit throughput | at most 3,030 cycles per 1,000 triangles | 3,000 | 3,000 | met |
 | Commit to first vertex | at most 6 cycles | 4 cycles by design, asserted | the same | met |
 | Size | about 50,000 placed instances | 51,844 cells at synthesis, 63,554 placed | 51,289 cells at synthesis, 60,263 placed cells in the final database (sign-off's count), 70.3% utilization | met |
@@ -175,9 +178,13 @@ What is open:
 - The global route stage stops on any overflow left after its repairs.
   Run R23 (commit 677c966, the RTL before the bridge mend) stopped there on
   3 overflows beside a vertex store macro; R24 routed with none.
-- No run has been made of the head itself, which adds the guard bands and
-  layer RC table remade from R24 and the summary fix of `make signoff` to
-  c0ef7e7's flow.
+- The tables remade from R24 move the tree stage's useful-skew registers
+  past the port window: R25 (bc43781, those tables) failed clocks with 10
+  port registers of `u_assembly.items` beyond it (+56.7 ps), which the
+  tree check already showed on its routed database (+56.6 ps). The head
+  keeps R24's tables. The tree stage bounds useful skew at 40 ps after the
+  mean at that stage, and how much the bound grows by extraction was not
+  studied.
 - The integration notes (`doc/integration.rst`) carry R24's figures, but
   for the finding that no input port reaches a macro (R12's), which was not
   measured again.

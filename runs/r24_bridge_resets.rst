@@ -191,8 +191,8 @@ The tree check had shown it before the ECO stage: port registers within
 48.6 ps of the mean at the tree stage, and 10 beyond 55.5 ps on the routed
 database with extracted wires (worst ``u_assembly.items[54]`` at +56.6 ps),
 all registers that the tree stage's useful skew delays. Commit 9177a65 puts
-back the tables that R24 used, so the head's flow is R24's. R25's own checks
-were not waited for.
+back the tables that R24 used, so the head's flow is R24's. R25 was stopped
+after its sign-off command, so its own checks did not run.
 
 What was not checked
 --------------------

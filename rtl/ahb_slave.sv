@@ -25,10 +25,11 @@ module ahb_slave (
   input  logic [31:0] bridge_read_data
 );
 
-  // Time after the core reset copy rises before registers are served.
-  // The clk half must have seen the request low by then, or it would wait
-  // for a low that never comes.
-  localparam logic [2:0] CORE_SETTLE = 3'd4;
+  // Time after the core reset view rises before registers are served. With the three capture
+  // stages and the two synchronizer stages ahead of it, the first request after a release
+  // rises at the eighth hclk edge after rst_n rises, when the clk half, clocked at least as
+  // fast, has seen the request low. Otherwise it would wait for a low that never comes.
+  localparam logic [2:0] CORE_SETTLE = 3'd1;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
@@ -71,14 +72,27 @@ module ahb_slave (
     end
   end
 
-  // Take the core reset onto hclk through a synchronizer that both asserts and releases on hclk edges,
-  // so that every decision below reads one register's view of it, however rst_n falls against hclk
+  // Capture every assertion of rst_n at once, whatever its width and whether hclk runs, and
+  // release the capture on the third hclk edge after rst_n rises
+  logic [2:0] core_capture;
+
+  (* keep *)
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_capture <= 3'b000;
+    end else begin
+      core_capture <= {core_capture[1:0], 1'b1};
+    end
+  end
+
+  // Take the capture through a synchronizer that both asserts and releases on hclk edges, so that
+  // every decision below reads one register's view of the core reset, however rst_n falls against hclk
   logic core_rst_n;
 
   bit_sync u_core_reset_sync (
     .clk(hclk),
     .rst_n(1'b1),
-    .d(rst_n),
+    .d(core_capture[2]),
     .q(core_rst_n)
   );
 
@@ -155,13 +169,21 @@ module ahb_slave (
           end
         end
 
+        // A write raises its request no earlier than the edge after ACCESS captures its data, so a
+        // request that escapes a fall of hresetn by one edge carries data taken before the fall.
+        // The request rises only at an edge where the capture reads high. After a fall of rst_n the
+        // capture next reads high at the fourth hclk edge after the rise, the fifth when its first
+        // stage resolves late, and by then the view has read it low for two edges and ends the access
+        // with ERROR. A request raised at the edge of the fall stays high until that ERROR, so the
+        // clk half, which after its own reset arms only once it has seen the request low, never
+        // performs an access that then ends with ERROR.
         ACCESS, WAIT: begin
           if (!core_ready) begin
             state <= ERROR;
             hresp_q <= 1'b1;
-          end else if (bridge_idle) begin
+          end else if (bridge_idle && !(state == ACCESS && bridge_write)) begin
             state <= REQUEST;
-            bridge_request <= 1'b1;
+            bridge_request <= core_capture[2];
           end else begin
             state <= WAIT;
           end

@@ -5,10 +5,8 @@ module helicon_grf #(
   parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   clk,
-  // rst_n clears the clk reset synchronizer at once and is sampled by the bridge's hclk synchronizer
-  // verilator lint_off SYNCASYNCNET
+  // rst_n clears the clk reset synchronizer and the bridge's hclk capture at once
   input  logic                   rst_n,
-  // verilator lint_on SYNCASYNCNET
   input  logic                   hclk,
   input  logic                   hresetn,
 

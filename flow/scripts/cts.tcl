@@ -222,6 +222,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 delay_port_captures $block $guard_band(cts)
 detailed_placement
+trim_port_capture_delays $block
 
 # Order each scan chain by clock leaf, so that the shift paths need fewer hold buffers (scan_reorder.tcl)
 source flow/scripts/scan_reorder.tcl

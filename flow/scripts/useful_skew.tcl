@@ -12,12 +12,18 @@
 # leaves the worst setup slack of the paths that the register launches at the guard band or above. Registers on
 # the same leaf net that take the same number of stages share one chain. The hold paths into a delayed register
 # lose as much margin, and the hold repair that follows in cts.tcl covers them.
+#
+# The stage count assumes one delay step a buffer, but a buffer's delay grows with its load. In run R26 a chain of
+# two buffers drove 11 of fetch's beat_data registers and put them 57 ps after the mean at the end of the stage,
+# past the port window. trim_port_capture_delays therefore measures each chain once it is built and placed, and
+# takes stages off a chain whose latest register is past the bound.
 
 set delay_skew_cell BUFx4_ASAP7_75t_L
 set delay_skew_late_ps 40.0
 
 proc delay_port_captures {block guard_band} {
     global clock_gate_delay_step_ps delay_skew_cell delay_skew_late_ps
+    set ::useful_skew_chains {}
     # Mean slow-corner latency of every register of clk, gated or not
     lassign [::clock_arrival::measure clk] name pins means
     set latencies {}
@@ -27,6 +33,7 @@ proc delay_port_captures {block guard_band} {
     }
     if {![llength $latencies]} { error "cts: clk reaches no register through a propagated tree" }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set ::useful_skew_mean $mean
     # Register data pins reached from an input port with setup slack under the guard band, worst path each
     set endpoints {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $guard_band -group_path_count 5000 \
@@ -91,17 +98,71 @@ proc delay_port_captures {block guard_band} {
             set previous $net
             incr buffers
         }
+        set member_names {}
         foreach inst $members {
             set clock_pin [$inst findITerm CLK]
             $clock_pin disconnect
             $clock_pin connect $previous
             puts [format "cts: useful skew: %s clocked %d stages later from %s" [$inst getName] $stages $leaf_name]
+            lappend member_names [$inst getName]
             incr delayed
         }
+        lappend ::useful_skew_chains [list $index $leaf_name $stages $member_names]
         incr index
     }
     global_connect
     puts [format "cts: useful skew: mean %.1f ps; %d of %d registers under the %.0f ps guard band from input ports delayed by %d buffers" \
         $mean $delayed [dict size $endpoints] $guard_band $buffers]
     foreach entry $skipped { puts "cts: useful skew: left: $entry" }
+}
+
+proc trim_port_capture_delays {block} {
+    global delay_skew_late_ps
+    set limit [expr {$::useful_skew_mean + $delay_skew_late_ps}]
+    set removed 0
+    foreach round {1 2 3} {
+        estimate_parasitics -placement
+        set round_removed 0
+        set trimmed {}
+        foreach chain $::useful_skew_chains {
+            lassign $chain index leaf_name stages members
+            if {$stages < 1} {
+                lappend trimmed $chain
+                continue
+            }
+            # Latest register on the chain
+            set latest ""
+            foreach name $members {
+                set arrival [clock_arrival_ps "$name/CLK"]
+                if {$arrival eq ""} { error "cts: no slow-corner clock arrival at $name/CLK" }
+                if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+            }
+            if {$latest <= $limit} {
+                lappend trimmed $chain
+                continue
+            }
+
+            # Take the last buffer off and clock the registers from the net before it
+            set last [expr {$stages - 1}]
+            set previous_name [expr {$last == 0 ? $leaf_name : "clknet_skew_${index}_[expr {$last - 1}]"}]
+            set previous [$block findNet $previous_name]
+            if {$previous eq "NULL"} { error "cts: no net $previous_name ahead of useful-skew chain $index" }
+            foreach name $members {
+                set clock_pin [[$block findInst $name] findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $previous
+            }
+            odb::dbInst_destroy [$block findInst "clkbuf_skew_${index}_$last"]
+            odb::dbNet_destroy [$block findNet "clknet_skew_${index}_$last"]
+            puts [format "cts: useful skew: chain %d from %s cut to %d stages, its latest register was %.1f ps after the mean" \
+                $index $leaf_name $last [expr {$latest - $::useful_skew_mean}]]
+            lappend trimmed [list $index $leaf_name $last $members]
+            incr round_removed
+        }
+        set ::useful_skew_chains $trimmed
+        incr removed $round_removed
+        if {!$round_removed} break
+    }
+    puts [format "cts: useful skew: %d buffers taken off chains whose latest register was over %.0f ps after the mean" \
+        $removed $delay_skew_late_ps]
 }

@@ -121,10 +121,12 @@ proc trim_port_capture_delays {block} {
     set limit [expr {$::useful_skew_mean + $delay_skew_late_ps}]
     set removed 0
     foreach round {1 2 3} {
-        # Read the constraints again, so that the new clock nets are propagated
+        # Read the constraints again and update timing, so that the new clock nets are propagated and their
+        # arrivals found
         estimate_parasitics -placement
         set ::clock_tree_built 1
         read_sdc flow/constraints/func.sdc
+        sta::worst_slack_cmd max
         set round_removed 0
         set trimmed {}
         foreach chain $::useful_skew_chains {

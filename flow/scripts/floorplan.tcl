@@ -181,7 +181,10 @@ spread_pins [lreverse $band_pins] right M4 [expr {$core_bottom + 0.5}] [expr {$r
 
 # Place the remaining pins by interface
 suppress_message PPL 70
-set_io_pin_constraint -pin_names [get_ports disp_*] -region top:$row_left-[expr {$row_left + 2 * $pair_width}]
+# Keep the dispatch pins above pair 0, west of the M7 corridor. Channel 1 lies in the corridor, with no M7, and its
+# M3 and M5 already carry its pair's 404 wires. In run R26 the dispatch pins clustered above macro 5 beside its
+# mouth, with their output buffers in it, and the first global route left 134 overflows there.
+set_io_pin_constraint -pin_names [get_ports disp_*] -region top:$row_left-[expr {$row_left + $pair_width}]
 set_io_pin_constraint -pin_names [get_ports {ret_valid ret_ready ret_beat ret_handle*}] \
     -region top:[expr {$row_left + 2 * $pair_width}]-$core_right
 set_io_pin_constraint -pin_names [get_ports axi_*] \

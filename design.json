@@ -76,7 +76,7 @@
       "+test=stalls",
       "+test=registers",
       "+test=hit_batches",
-      "+test=shared_bus"
+      "+test=shared_bus,core_pulse,stopped_hclk"
     ]
   },
   "spec": "doc/plan.rst",

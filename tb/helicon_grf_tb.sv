@@ -110,6 +110,8 @@ module helicon_grf_tb;
   bit ahb_waiting = 0;
   bit ahb_busy = 0;
   bit ahb_waiting_at_reset = 0;
+  int ahb_wait_limit = 2000;
+  bit ahb_timed_out = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -118,20 +120,33 @@ module helicon_grf_tb;
 
   // Clocks
 
+  // Take the clk period afresh in every cycle, so that a test can change it, and note each rising edge
+  // before it comes
+  real clk_rise_ns = 0.0;
+
   initial begin
+    real period;
     real high;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-    high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
+      period = period_ns;
+      high = $floor(period * 500.0) / 1000.0;
+      clk_rise_ns = $realtime + high;
       #(high) clk = 1'b1;
-      #(period_ns - high) clk = 1'b0;
+      #(period - high) clk = 1'b0;
     end
   end
 
-  // Start hclk at a phase that no clk edge shares
+  // Start hclk at a phase that no clk edge shares. While hclk_stopped is set, hclk stops low after
+  // its next fall and later rises again on its own grid.
+  bit hclk_stopped = 0;
+
   initial begin
     #(0.37);
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = !hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      if (hclk || !hclk_stopped) hclk = !hclk;
+    end
   end
 
   always @(posedge clk) cycle++;
@@ -375,6 +390,7 @@ module helicon_grf_tb;
     aborted = 0;
     error_first = 0;
     wait_states = 0;
+    ahb_timed_out = 0;
 
     // Address phase
     ahb_hsel = 1'b1;
@@ -392,8 +408,9 @@ module helicon_grf_tb;
         return;
       end
       wait_states++;
-      if (wait_states > 2000) begin
-        fail($sformatf("AHB address phase at %h never taken", address));
+      if (wait_states > ahb_wait_limit) begin
+        fail($sformatf("AHB address phase at %h not taken within %0d hclk cycles", address, ahb_wait_limit));
+        ahb_timed_out = 1;
         ahb_hsel = 1'b0;
         ahb_htrans = IDLE;
         ahb_busy = 0;
@@ -419,8 +436,9 @@ module helicon_grf_tb;
       if (ahb_hready) break;
       error_first = ahb_hresp;
       wait_states++;
-      if (wait_states > 2000) begin
-        fail($sformatf("AHB access to %h never completes", address));
+      if (wait_states > ahb_wait_limit) begin
+        fail($sformatf("AHB access to %h not answered within %0d hclk cycles", address, ahb_wait_limit));
+        ahb_timed_out = 1;
         ahb_waiting = 0;
         ahb_busy = 0;
         return;
@@ -819,10 +837,11 @@ module helicon_grf_tb;
     if (!aborted) outcome = {outcome, ", the write had ended before the reset"};
     $display("hresetn %.2f ns into the data phase of a write: LIST_BASE_HI reads %h, %s", offset, data, outcome);
 
-    // With the bridge idle, the request rises at the end of the first data phase cycle and
-    // falls at the first hclk edge of the reset. A reset after that cycle leaves it up for
-    // over two clk periods, so the clk half has taken the write and must complete it.
-    if (offset > HCLK_PERIOD_NS && data == old_value)
+    // With the bridge idle, a write's request rises at the end of the second data phase cycle,
+    // one edge after its data is captured, and falls at the first hclk edge of the reset. A reset
+    // after that cycle leaves it up for over two clk periods, so the clk half has taken the write
+    // and must complete it.
+    if (offset > 2.0 * HCLK_PERIOD_NS && data == old_value)
       fail($sformatf("write of %h lost to hresetn %.2f ns into its data phase, after the request had crossed",
                      new_value, offset));
   endtask
@@ -1312,30 +1331,286 @@ module helicon_grf_tb;
     ahb_expect(REG_ID, ID_VALUE, "ID after the core reset");
   endtask
 
+  // Core reset pulses at the bridge
+
+  // Every access in these tests must be answered within PULSE_ANSWER_LIMIT hclk cycles. After the rise of
+  // rst_n, or the restart of hclk, the seventh hclk edge samples the first address phase that gets OKAY,
+  // the eighth when a synchronizer resolves late.
+  localparam int PULSE_ANSWER_LIMIT = 400;
+  localparam int RECOVERY_EDGES = 8;
+  localparam real SLOW_CLK_PERIOD_NS = 2.5;
+  localparam logic [31:0] BASE_BEFORE = 32'hAAAA_AAA0;
+  localparam logic [31:0] BASE_WRITTEN = 32'h5555_5550;
+
+  // Pulse shapes, each inside one hclk period: fall after an hclk edge, then width
+  localparam int PULSE_SHAPES = 3;
+  real pulse_fall_ns [PULSE_SHAPES] = '{0.1, 0.25, 0.4};
+  real pulse_width_ns [PULSE_SHAPES] = '{0.3, 1.0, 1.8};
+
+  // Stops of hclk: clk cycles with rst_n low, then clk cycles until hclk restarts
+  int stop_width [PULSE_SHAPES] = '{1, 4, 10};
+  int stop_restart [PULSE_SHAPES] = '{2, 50, 200};
+
+  bit hclk_saw_core_reset = 0;
+
+  function automatic string register_access(input bit write, input logic [11:0] address);
+    string register;
+    if (address == REG_ID) register = "ID";
+    else if (address == REG_STATUS) register = "STATUS";
+    else if (address == REG_LIST_BASE_LO) register = "LIST_BASE_LO";
+    else register = $sformatf("%h", address);
+    if (write) return {register, " write"};
+    return {register, " read"};
+  endfunction
+
+  function automatic string outcome(input bit error, input bit aborted);
+    if (ahb_timed_out) return "no answer";
+    return response(error, aborted);
+  endfunction
+
+  always @(posedge hclk) if (!rst_n) hclk_saw_core_reset = 1;
+
+  // Drive rst_n 5 ps later when a rising edge of clk is within 3 ps. The checks above sample rst_n on clk
+  // edges, and a tie would race them against the design's asynchronous reset.
+  task automatic drive_rst_n(input logic value);
+    if (clk_rise_ns > $realtime - 0.003 && clk_rise_ns < $realtime + 0.003) #(0.005);
+    rst_n = value;
+  endtask
+
+  // Reset both domains, load LIST_BASE_LO and move to the chosen hclk edge modulo four
+  task automatic pulse_case_start(input int alignment);
+    @(posedge clk);
+    power_on();
+    ahb_write(REG_LIST_BASE_LO, BASE_BEFORE);
+    while (hclk_edges % 4 != alignment) @(posedge hclk);
+    hclk_saw_core_reset = 0;
+  endtask
+
+  task automatic check_pulse_placement(input string name, input real sample_ns);
+    if (address_taken_ns < sample_ns - 0.01 || address_taken_ns > sample_ns + 0.01)
+      fail($sformatf("%s: address phase sampled at %0.3f ns, not at %0.3f ns", name, address_taken_ns, sample_ns));
+    if (hclk_saw_core_reset) fail($sformatf("%s: an hclk edge saw rst_n low", name));
+  endtask
+
+  // Wait out the recovery window, then expect OKAY from every register read
+  task automatic check_after_pulse(input longint rise_edges, input logic [31:0] base, input string name);
+    while (hclk_edges < rise_edges + RECOVERY_EDGES) @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, {"ID after ", name});
+    ahb_expect(REG_STATUS, 32'h0, {"STATUS after ", name});
+    ahb_expect(REG_LIST_BASE_LO, base, {"LIST_BASE_LO after ", name});
+  endtask
+
+  // Sample a STATUS read at edge E and pulse rst_n after E+1, while the read waits for the clk half in
+  // REQUEST. The pulse ends before E+2, so no hclk edge sees it, and the read must end with ERROR.
+  task automatic pulse_during_read(input int shape, input int alignment);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint rise_edges;
+    real sample_ns;
+    string name;
+
+    name = $sformatf("STATUS read with rst_n low %0.2f to %0.2f ns after its second edge, alignment %0d, clk %0.3f ns",
+                     pulse_fall_ns[shape], pulse_fall_ns[shape] + pulse_width_ns[shape], alignment, period_ns);
+    pulse_case_start(alignment);
+
+    @(posedge hclk);
+    sample_ns = $realtime + HCLK_PERIOD_NS;
+    #(DRIVE_DELAY_NS);
+    fork
+      ahb_access_now(1'b0, REG_STATUS, '0, WORD, data, error, aborted);
+      begin
+        repeat (2) @(posedge hclk);
+        #(pulse_fall_ns[shape]) drive_rst_n(1'b0);
+        #(pulse_width_ns[shape]) drive_rst_n(1'b1);
+        rise_edges = hclk_edges;
+      end
+    join
+
+    $display("core pulse: %s: %s", name, outcome(error, aborted));
+    check_pulse_placement(name, sample_ns);
+    if (ahb_timed_out) return;
+    if (aborted || !error) fail($sformatf("%s: the read ends %s, expected ERROR", name, response(error, aborted)));
+    check_after_pulse(rise_edges, 32'h0, name);
+  endtask
+
+  // Pulse rst_n between two hclk edges with the bridge idle, and sample a read of ID or a write of
+  // LIST_BASE_LO at the given edge after the pulse. The access must be answered, and the write must
+  // take effect when it ends OKAY and have none when it ends with ERROR.
+  task automatic access_after_pulse(input bit write, input int after_edges, input int shape, output string result);
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint rise_edges;
+    real sample_ns;
+    string name;
+
+    address = write ? REG_LIST_BASE_LO : REG_ID;
+    name = $sformatf("%s sampled at edge %0d after rst_n low %0.2f to %0.2f ns after an edge, clk %0.3f ns",
+                     register_access(write, address), after_edges, pulse_fall_ns[shape],
+                     pulse_fall_ns[shape] + pulse_width_ns[shape], period_ns);
+    pulse_case_start((after_edges + shape) % 4);
+
+    @(posedge hclk);
+    sample_ns = $realtime + after_edges * HCLK_PERIOD_NS;
+    fork
+      begin
+        #(pulse_fall_ns[shape]) drive_rst_n(1'b0);
+        #(pulse_width_ns[shape]) drive_rst_n(1'b1);
+        rise_edges = hclk_edges;
+      end
+      begin
+        repeat (after_edges - 1) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        ahb_access_now(write, address, BASE_WRITTEN, WORD, data, error, aborted);
+      end
+    join
+
+    result = outcome(error, aborted);
+    check_pulse_placement(name, sample_ns);
+    if (ahb_timed_out) return;
+    if (aborted) fail($sformatf("%s: aborted", name));
+    if (!write && !error && data !== ID_VALUE) fail($sformatf("%s: OKAY with %h, expected %h", name, data, ID_VALUE));
+    check_after_pulse(rise_edges, write && !error ? BASE_WRITTEN : 32'h0, name);
+  endtask
+
+  task automatic test_core_pulse();
+    real run_period_ns;
+    string results;
+    string result;
+
+    shared_bus = 0;
+    ahb_wait_limit = PULSE_ANSWER_LIMIT;
+    run_period_ns = period_ns;
+    for (int slow = 0; slow < 2; slow++) begin
+      period_ns = slow ? SLOW_CLK_PERIOD_NS : run_period_ns;
+      $display("core pulse: clk period %0.3f ns, hclk period %0.3f ns", period_ns, HCLK_PERIOD_NS);
+
+      // Cut a read in REQUEST with each pulse shape at each alignment of the clocks
+      for (int shape = 0; shape < PULSE_SHAPES; shape++)
+        for (int alignment = 0; alignment < 4; alignment++) pulse_during_read(shape, alignment);
+
+      // Sample an access at each of the first seven edges after each pulse shape
+      for (int write = 0; write < 2; write++) begin
+        for (int shape = 0; shape < PULSE_SHAPES; shape++) begin
+          results = "";
+          for (int after_edges = 1; after_edges <= 7; after_edges++) begin
+            access_after_pulse(write, after_edges, shape, result);
+            results = {results, ", ", result};
+          end
+          $display("core pulse: %s sampled at edges 1 to 7 after rst_n low %0.2f to %0.2f ns after an edge, clk %0.3f ns: %s",
+                   register_access(write, write ? REG_LIST_BASE_LO : REG_ID), pulse_fall_ns[shape],
+                   pulse_fall_ns[shape] + pulse_width_ns[shape], period_ns, results.substr(2, results.len() - 1));
+        end
+      end
+    end
+    period_ns = run_period_ns;
+    ahb_wait_limit = 2000;
+    power_on();
+  endtask
+
+  // Sample a STATUS read or a LIST_BASE_LO write at edge E, stop hclk low after edge E+stop_edges, pulse
+  // rst_n and restart hclk later. With stop_edges 0 the access waits in ACCESS. With 1 a read waits in
+  // REQUEST and a write in WAIT, and with 2 a write waits in REQUEST. The access must end with ERROR.
+  task automatic pulse_while_stopped(input bit write, input int stop_edges, input int shape);
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint rise_edges;
+    real sample_ns;
+    string name;
+
+    address = write ? REG_LIST_BASE_LO : REG_STATUS;
+    name = $sformatf("%s with hclk stopped after edge E+%0d, rst_n low %0d clk cycles, hclk back %0d cycles later, clk %0.3f ns",
+                     register_access(write, address), stop_edges, stop_width[shape], stop_restart[shape], period_ns);
+    pulse_case_start(0);
+
+    @(posedge hclk);
+    sample_ns = $realtime + HCLK_PERIOD_NS;
+    #(DRIVE_DELAY_NS);
+    fork
+      ahb_access_now(write, address, BASE_WRITTEN, WORD, data, error, aborted);
+      begin
+        repeat (stop_edges + 1) @(posedge hclk);
+        hclk_stopped = 1;
+        @(negedge hclk);
+        repeat (4) @(posedge clk);
+        #(DRIVE_DELAY_NS) rst_n = 1'b0;
+        repeat (stop_width[shape]) @(posedge clk);
+        #(DRIVE_DELAY_NS) rst_n = 1'b1;
+        repeat (stop_restart[shape]) @(posedge clk);
+        rise_edges = hclk_edges;
+        hclk_stopped = 0;
+      end
+    join
+
+    $display("stopped hclk: %s: %s", name, outcome(error, aborted));
+    check_pulse_placement(name, sample_ns);
+    if (ahb_timed_out) return;
+    if (aborted || !error) fail($sformatf("%s: the access ends %s, expected ERROR", name, response(error, aborted)));
+    check_after_pulse(rise_edges, 32'h0, name);
+  endtask
+
+  task automatic test_stopped_hclk();
+    real run_period_ns;
+
+    shared_bus = 0;
+    ahb_wait_limit = PULSE_ANSWER_LIMIT;
+    run_period_ns = period_ns;
+    for (int slow = 0; slow < 2; slow++) begin
+      period_ns = slow ? SLOW_CLK_PERIOD_NS : run_period_ns;
+      for (int write = 0; write < 2; write++)
+        for (int stop_edges = 0; stop_edges <= 1 + write; stop_edges++)
+          for (int shape = 0; shape < PULSE_SHAPES; shape++) pulse_while_stopped(write, stop_edges, shape);
+    end
+    period_ns = run_period_ns;
+    ahb_wait_limit = 2000;
+    power_on();
+  endtask
+
   // Sequence
 
   initial begin
+    string name;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("test %s, seed %0d", test, seed);
 
     power_on();
-    if (test == "workload") test_workload();
-    else if (test == "random") test_random();
-    else if (test == "core_reset") test_core_reset();
-    else if (test == "fabric_reset") test_fabric_reset();
-    else if (test == "boundaries") test_boundaries();
-    else if (test == "errors") test_errors();
-    else if (test == "directed") test_directed();
-    else if (test == "stalls") test_stalls();
-    else if (test == "registers") test_registers();
-    else if (test == "hit_batches") test_hit_batches();
-    else if (test == "shared_bus") test_shared_bus();
-    else fail($sformatf("unknown test %s", test));
+
+    // Run a comma-separated list of tests in turn
+    name = "";
+    for (int position = 0; position <= test.len(); position++) begin
+      if (position < test.len() && test.substr(position, position) != ",") begin
+        name = {name, test.substr(position, position)};
+      end else begin
+        run_test(name);
+        name = "";
+      end
+    end
     repeat (20) @(posedge clk);
     finish();
   end
+
+  task automatic run_test(input string name);
+    if (name == "workload") test_workload();
+    else if (name == "random") test_random();
+    else if (name == "core_reset") test_core_reset();
+    else if (name == "fabric_reset") test_fabric_reset();
+    else if (name == "boundaries") test_boundaries();
+    else if (name == "errors") test_errors();
+    else if (name == "directed") test_directed();
+    else if (name == "stalls") test_stalls();
+    else if (name == "registers") test_registers();
+    else if (name == "hit_batches") test_hit_batches();
+    else if (name == "shared_bus") test_shared_bus();
+    else if (name == "core_pulse") test_core_pulse();
+    else if (name == "stopped_hclk") test_stopped_hclk();
+    else fail($sformatf("unknown test %s", name));
+  endtask
 
   // Watchdog
   initial begin

@@ -89,6 +89,12 @@ run_broken core_reset_view rtl/ahb_slave.sv \
   );" \
   "ns, phase 5, rst_n split at an hclk edge: "
 
+# Raise a write's request at the edge that captures its data, so that a request that escapes a fall of
+# hresetn carries the data of a master that the fall has already reset
+run_broken write_request_edge rtl/ahb_slave.sv \
+  "s/end else if (bridge_idle && !(state == ACCESS && bridge_write)) begin/end else if (bridge_idle) begin/" \
+  "LIST_BASE_LO reads 00000000 after a write"
+
 # Add an output that neither list classifies
 run_broken spare_output rtl/helicon_grf.sv \
   "s/^  output logic \[SCAN_CHAINS-1:0\] scan_out$/&,\n  output logic                   spare_flag/;s/^  assign scan_out = '0;$/&\n  assign spare_flag = 1'b0;/" \

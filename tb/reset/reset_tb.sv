@@ -664,9 +664,8 @@ module reset_tb;
 
   // Phases
 
-  task automatic power_on();
-    phase = "phase 1, power-on";
-    #(0.3);
+  // Assert both resets together and release them just after an hclk edge
+  task automatic reset_both();
     rst_n = 1'b0;
     hresetn = 1'b0;
     #(30.0);
@@ -674,6 +673,12 @@ module reset_tb;
     #(0.8);
     rst_n = 1'b1;
     hresetn = 1'b1;
+  endtask
+
+  task automatic power_on();
+    phase = "phase 1, power-on";
+    #(0.3);
+    reset_both();
     $display("%s: both resets released at %0.3f ns", phase, $realtime);
     wait_windows();
     $display("%s: %0d clk and %0d hclk cycles checked", phase, core_checked, fabric_checked);
@@ -843,6 +848,14 @@ module reset_tb;
     return $sformatf("OKAY %h", data);
   endfunction
 
+  // Start a case from a full reset at start_ns and wait until both windows are open
+  task automatic start_case(input string name, input real start_ns);
+    if ($realtime > start_ns) fail($sformatf("%s: the last case ran past this one's start", name));
+    #(start_ns + 0.3 - $realtime);
+    reset_both();
+    wait_windows();
+  endtask
+
   // Assert rst_n with the read still waiting and its acknowledge not yet back
   task automatic split_fall();
     if (ahb_hreadyout !== 1'b0 || dut.u_ahb.bridge_acknowledge !== 1'b0)
@@ -871,18 +884,8 @@ module reset_tb;
     string outcome;
     string verdict;
 
-    // Reset both domains
-    if ($realtime > start_ns) fail($sformatf("%s: the last case ran past this one's start", name));
-    #(start_ns + 0.3 - $realtime);
     errors_before = errors;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    #(30.0);
-    @(posedge hclk);
-    #(0.8);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    wait_windows();
+    start_case(name, start_ns);
     ahb_read(REG_ID, data);
 
     // Cut a STATUS read at E
@@ -975,6 +978,98 @@ module reset_tb;
     $display("%s: %0d masks run, %0d missed", phase, cases - 2, misses);
   endtask
 
+  // Split of hresetn across the data edge of a write
+
+  localparam logic [31:0] BASE_OLD = 32'hAAAA_AAA0;
+  localparam logic [31:0] BASE_NEW = 32'h5555_5550;
+
+  // Run one case from a full reset at start_ns. LIST_BASE_LO holds BASE_OLD, and a write of BASE_NEW has its
+  // address phase sampled at edge E. hresetn falls SPLIT_NS after or before E+split_edges, and the master,
+  // which the same signal resets, drives ahb_hwdata to 0 at once. Just after that edge bridge_request is
+  // returned in at_edge, and with deposit set it takes request_value.
+  task automatic write_split_case(input string name, input real start_ns, input int split_edges, input bit fall_after,
+                                  input bit deposit, input logic request_value, output logic at_edge);
+    logic [31:0] data;
+    real edge_ns;
+    int errors_before;
+    string verdict;
+
+    errors_before = errors;
+    start_case(name, start_ns);
+    ahb_write(REG_LIST_BASE_LO, BASE_OLD);
+
+    // Drive the write by hand, so that the fall is placed against the edge that ends its first data cycle
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_LIST_BASE_LO;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = WORD;
+    @(posedge hclk);
+    if (ahb_hreadyout !== 1'b1) fail($sformatf("%s: the address phase was not taken at E", name));
+    edge_ns = $realtime + 2.0 * HCLK_HALF_NS * split_edges;
+    #(DRIVE_DELAY_NS);
+    ahb_idle();
+    ahb_hwdata = BASE_NEW;
+
+    // Reset the fabric and the master next to the split edge, and give the request the chosen sample
+    if (!fall_after) begin
+      #(edge_ns - SPLIT_NS - $realtime);
+      hresetn = 1'b0;
+      ahb_hwdata = '0;
+    end
+    #(edge_ns + 0.001 - $realtime);
+    at_edge = dut.u_ahb.bridge_request;
+    if (deposit) dut.u_ahb.bridge_request = request_value;
+    if (fall_after) begin
+      #(edge_ns + SPLIT_NS - $realtime);
+      hresetn = 1'b0;
+      ahb_hwdata = '0;
+    end
+
+    // Release the fabric and read the register back
+    repeat (12) @(posedge hclk);
+    #(0.8);
+    hresetn = 1'b1;
+    ahb_hwdata = 'x;
+    wait_windows();
+    ahb_read(REG_LIST_BASE_LO, data);
+    if (data !== BASE_NEW && data !== BASE_OLD)
+      fail($sformatf("%s: LIST_BASE_LO reads %h after a write of %h over %h", name, data, BASE_NEW, BASE_OLD));
+
+    verdict = errors == errors_before ? "" : ", missed";
+    $display("%s: %s: bridge_request at E+%0d %b, LIST_BASE_LO reads %h%s", phase, name, split_edges, at_edge, data,
+             verdict);
+  endtask
+
+  task automatic split_write();
+    logic request_after;
+    logic at_edge;
+    real origin_ns;
+    int cases;
+
+    phase = "phase 6, hresetn split at a write's data edge";
+    early_resolution = 0;
+    @(posedge hclk);
+    origin_ns = $realtime;
+
+    // Split at the edge that captures the data, then at the next one, where the request can rise
+    for (int split_edges = 1; split_edges <= 2; split_edges++) begin
+      cases = 3 * (split_edges - 1);
+
+      // Capture the request with hresetn falling just after the edge, then just before it
+      write_split_case($sformatf("hresetn after E+%0d", split_edges), origin_ns + real'(cases + 1) * CASE_PERIOD_NS,
+                       split_edges, 1, 0, 1'b0, request_after);
+      write_split_case($sformatf("hresetn before E+%0d", split_edges), origin_ns + real'(cases + 2) * CASE_PERIOD_NS,
+                       split_edges, 0, 0, 1'b0, at_edge);
+
+      // Let the request alone take the sample from after the fall, as a request flop that resolves the other way
+      write_split_case($sformatf("hresetn before E+%0d, bridge_request %b", split_edges, request_after),
+                       origin_ns + real'(cases + 3) * CASE_PERIOD_NS, split_edges, 0, 1, request_after, at_edge);
+    end
+  endtask
+
   // Run
 
   initial begin
@@ -1007,6 +1102,8 @@ module reset_tb;
     both_resets();
     if (errors != 0) finish();
     split_resets();
+    if (errors != 0) finish();
+    split_write();
     if (errors != 0) finish();
 
     phase = "end";

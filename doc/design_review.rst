@@ -312,8 +312,9 @@ Cases from closure
 ------------------
 
 Reading runs R07 to R12 against the requirements gave the cases below, and
-later runs added CL7 (R16), CL8 (R20 to R24) and CL9 (R22). CL10 and CL11
-are faults of the register bridge's resets, found after R22. Each changes
+later runs added CL7 (R16), CL8 (R20 to R24) and CL9 (R22). CL10 to CL13
+are faults of the register bridge's resets, CL10 and CL11 found after R22
+and CL12 and CL13 after R24. Each changes
 the design, the flow or a check, and each names the check or run that covers
 it.
 
@@ -491,6 +492,34 @@ it.
        31 mixes missed (cut reads ended OKAY, later reads hung); after it
        the captures agree. ``make reset-sim-broken`` holds a copy with the
        old view
+   * - CL12
+     - The mend of CL11 took ``rst_n`` into its synchronizer only at
+       ``hclk`` edges. A pulse between two edges, or while ``hclk`` was
+       stopped, reset the ``clk`` half but never reached the ``hclk``
+       half. The ``clk`` half then waited for a low request that never
+       came, and a read in REQUEST held ``ahb_hreadyout`` at 0 for good.
+       With ``hclk`` stopped, a write waiting in ACCESS ended OKAY and
+       took effect after the core reset.
+     - Failed on the RTL; fixed
+     - ``rst_n`` clears the three-flop capture ``u_ahb.core_capture`` at
+       once, and the view's synchronizer takes the capture. The step to
+       REQUEST raises the request only while the capture is high, so no
+       request rises that the view then ends with ERROR. ``CORE_SETTLE``
+       is 1, which keeps the first OKAY at the seventh edge after the rise.
+     - The bench tests of short ``rst_n`` pulses and of ``hclk`` stopped
+       during a pulse (see Verification)
+   * - CL13
+     - ``fabric_rst_n`` is a synchronous reset of every ``hclk`` register
+       of the slave, and ACCESS raised the request at the edge at which it
+       captured ``ahb_hwdata``. A fall of ``hresetn`` inside that edge's
+       capture window could let the request escape while the state was
+       reset, and the ``clk`` half then wrote the data of the master in
+       reset.
+     - Failed on the RTL; fixed
+     - A write raises its request one edge after its data is captured, so
+       a request that escapes the fall carries data from before it.
+     - The reset simulation's phase for the split at a fall of
+       ``hresetn`` (see Verification)
 
 Findings of the model checker
 -----------------------------

@@ -750,8 +750,14 @@ of its port's budget. Each such register gets one ``BUFx4`` before its
 clock pin for every 20 ps of slack that it lacks, rounded up, but no more
 than keeps it within 40 ps after the mean and leaves the paths that it
 launches at the guard band. Registers on one leaf net with the same
-number of stages share a chain. The hold repair that follows covers the
-margin that their input paths lose. In run R18 dispatch's ``held``
+number of stages share a chain. A loaded chain is slower than 20 ps a
+buffer, so each chain is measured once it is built and placed, and a
+buffer is taken off a chain whose latest register is more than 40 ps after
+the mean, in up to three rounds. In run R26, which had no such trim, a
+chain of two buffers with 11 of fetch's ``beat_data`` registers on it put
+them 59.7 ps after the mean at the end of the stage, past the port window.
+The hold repair that follows covers the margin that the delayed input
+paths lose. In run R18 dispatch's ``held``
 registers stood next to the clock port, the earliest on the tree, and the
 ``disp_ready`` paths into them were the only endpoints within 30 ps at
 sign-off (-20.1 ps). On R18's tree database the step put 14 of them on 4

@@ -176,7 +176,10 @@ pass through ``bit_sync``. The payload is sampled at least two
 destination cycles after it settles, so those paths need only a
 datapath-only maximum delay in the constraints.
 
-A read takes six wait states in the smoke bench.
+A read takes four or five wait states with ``clk`` at 900 MHz, depending on
+how the two clocks align, and six with ``clk`` at 400 MHz. A write takes one
+more, because its request rises one edge after its data is captured. These
+counts come from an Icarus run of the bridge alone.
 
 ``hclk`` half
 ~~~~~~~~~~~~~
@@ -188,9 +191,10 @@ IDLE       Samples the address phase, or takes the one kept from   1
            before the release of ``hresetn``. A bad size or
            address, or a core in reset, goes to ERROR. A word
            access goes to ACCESS
-ACCESS     Captures ``ahb_hwdata``. Raises the request if the      0
-           bridge is idle, else goes to WAIT
-WAIT       Raises the request once the acknowledge is low          0
+ACCESS     Captures ``ahb_hwdata``. A read raises the request if   0
+           the bridge is idle, else goes to WAIT. A write always
+           goes to WAIT
+WAIT       Raises the request once the bridge is idle              0
 REQUEST    Waits for the acknowledge, then captures the read data  0
            and lowers the request
 ERROR      First cycle of the ERROR response                       0
@@ -198,7 +202,11 @@ ERROR      First cycle of the ERROR response                       0
 
 The bridge counts as idle only when the request is low, the synchronized
 acknowledge is low and the synchronizer has been out of reset for three
-cycles.
+cycles. A write raises its request one edge after its data is captured, so
+a request that escapes a fall of ``hresetn`` by one edge carries data that
+the master drove before the fall. A read needs no such edge, because its
+address is captured in its address phase. The step to REQUEST raises the
+request only while the capture of ``rst_n`` (see Resets) is high.
 
 ``clk`` half
 ~~~~~~~~~~~~
@@ -224,30 +232,41 @@ Each reset has its own effect on the bridge, as shown below.
 =========================  ===============================================
 Event                      Effect
 =========================  ===============================================
-``rst_n`` falls            The ``hclk`` copy of ``rst_n`` falls at the
-                           second ``hclk`` edge after it, or the third
-                           when its first stage resolves late. At the
-                           next edge an access in ACCESS, WAIT or
-                           REQUEST ends with ERROR and its request is
-                           lowered. The ``clk`` half, fetch, the queue,
-                           the registers and the counters are reset.
+``rst_n`` falls            The capture clears at once, whatever the
+                           width of the pulse and whether ``hclk``
+                           runs. The ``hclk`` view of the core reset
+                           falls at the second ``hclk`` edge after the
+                           fall, or the third when its first stage
+                           resolves late. At the next edge an access in
+                           ACCESS, WAIT or REQUEST ends with ERROR and
+                           its request is lowered. No request rises at
+                           an edge where the capture reads low. The
+                           ``clk`` half, fetch, the queue, the
+                           registers and the counters are reset, and
+                           the ``clk`` half arms again only once it has
+                           seen the request low, so it never performs
+                           an access that then ends with ERROR.
 ``rst_n`` held low         Every access gets a two-cycle ERROR without
                            crossing.
-``rst_n`` rises            Accesses still get ERROR until the ``hclk``
-                           copy has been high for four cycles. The
-                           first address phase that gets OKAY is
-                           sampled at the seventh ``hclk`` edge after
-                           the rise, or the eighth when the copy's
-                           first stage resolves late. This gives the
-                           ``clk`` half time to see the request low
-                           before the first new request.
+``rst_n`` rises            The capture rises at the third ``hclk`` edge
+                           after the rise, or the fourth when its first
+                           stage resolves late, and the view two edges
+                           later. Accesses still get ERROR until the
+                           view has been high for one cycle. The first
+                           address phase that gets OKAY is sampled at
+                           the seventh ``hclk`` edge after the rise, or
+                           the eighth when late. This gives the ``clk``
+                           half time to see the request low before the
+                           first new request.
 ``hresetn`` falls          ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
                            OKAY at once and stay so until the release.
                            The request falls at the next ``hclk`` edge.
                            The payload flops keep their values, so an
                            access that the ``clk`` half has already
                            sampled completes with its own address and
-                           data, and its response is lost.
+                           data, and its response is lost. A request
+                           that escapes the fall by one edge carries a
+                           payload captured before it.
 ``hresetn`` rises          An address phase that the bus takes while
                            the synchronized reset still holds (with
                            ``ahb_hready`` high from another slave) is
@@ -264,12 +283,16 @@ Reset synchronizers and clock gate
 ----------------------------------
 
 ``reset_sync`` asserts its output as soon as its input falls and
-releases it on the second rising edge after the input rises. It is the
-only module with an asynchronous reset. ``bit_sync`` is two flops with a
-synchronous reset to 0. The bridge's ``hclk`` copy of ``rst_n``
-(``u_ahb.u_core_reset_sync``) is a ``bit_sync`` with its reset tied off
-and ``rst_n`` on its input, so it asserts as well as releases on an
-``hclk`` edge. ``clock_gate`` contains only the kit cell
+releases it on the second rising edge after the input rises. ``bit_sync``
+is two flops with a synchronous reset to 0. The bridge takes ``rst_n``
+onto ``hclk`` in two steps. The capture (``u_ahb.core_capture``) is three
+flops that ``rst_n`` clears at once and that release on the third
+``hclk`` edge after it rises, so every assertion reaches the ``hclk``
+half. The view (``u_ahb.u_core_reset_sync``) is a ``bit_sync`` with its
+reset tied off and the capture on its input, so it asserts as well as
+releases on an ``hclk`` edge, and every decision of the ``hclk`` half
+reads it. ``reset_sync`` and the capture are the only flops with an
+asynchronous reset. ``clock_gate`` contains only the kit cell
 ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable.
 
 Ports for integration

@@ -234,9 +234,12 @@ and fast corners. Run R24's mean at the typical corner was 308.0 ps for
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are active low and can be asserted at any time.
-The block synchronizes each of them to its own clock through two stages,
-and releases it on the second rising edge of that clock after the pin rises.
+``rst_n`` and ``hresetn`` are active low and can be asserted at any time,
+for any width and with either clock stopped. The block synchronizes each of
+them to its own clock through two stages, and releases it on the second
+rising edge of that clock after the pin rises. The AHB-Lite slave takes
+``rst_n`` through a capture that ``rst_n`` clears at once, so it sees even a
+pulse between two ``hclk`` edges.
 
 .. list-table::
    :header-rows: 1

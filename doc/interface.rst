@@ -247,7 +247,11 @@ payload is held while valid is 1 and ready is 0.
 From the rise of ``rst_n`` until the window in which an access can still
 get an ERROR response has ended (see Resets), ``clk`` must run at least as
 fast as ``hclk``. At other times either clock can be stopped, and an access
-then waits.
+then waits. A pulse on ``rst_n`` reaches the AHB-Lite side whatever its
+width, and also while ``hclk`` is stopped. The only bound is the minimum
+pulse width of the cell library's clear pins (35 to 50 ps at the slow
+corner for input slews up to 40 ps). The ``hclk`` edges of Resets are
+then counted from the first edge after ``hclk`` starts again.
 
 The AXI4 read channels have no ID, length, size or burst signals. Every
 read uses the AXI4 defaults, a single 16-byte beat with one ID, so read
@@ -483,7 +487,9 @@ Resets
 ``rst_n`` and ``hresetn`` are asserted asynchronously. Each goes
 through a two-stage synchronizer and is released on the second rising
 edge of its clock after it rises. Logic behind it has a synchronous
-reset.
+reset. The AHB-Lite side takes ``rst_n`` through a capture of its own,
+which ``rst_n`` clears at once and which is released on the third rising
+edge of ``hclk``, and then through a two-stage synchronizer.
 
 ``rst_n`` alone
   Resets the whole ``clk`` domain: fetch, queue, tag, batches in
@@ -494,14 +500,17 @@ reset.
   Because ``rst_n`` is the interface reset of every ``clk`` port, the
   L2, the shader cores and setup must drop their own transfers with
   it. No read issued before the reset is waited for after it. The
-  bridge's ``hclk`` half sees the fall through a synchronizer of its
-  own. An AHB access still waiting at the bridge at the third rising
-  edge of ``hclk`` after ``rst_n`` falls (the fourth when that
-  synchronizer resolves late) ends with an ERROR response, and so does
-  every access whose address phase is sampled from that edge while the
-  core is in reset. An access that completes before that edge ends
-  OKAY, as does one whose OKAY response is already on the bus when
-  ``rst_n`` falls.
+  AHB-Lite side counts ``hclk`` edges from the fall (F1 is the first
+  rising edge after it) as follows. An access whose data phase ends at F3
+  or earlier ends OKAY. Every other access, including one whose address
+  phase is sampled while the core is in reset, ends with a two-cycle
+  ERROR response, and no data phase ends at F4. When the synchronizer
+  resolves late, each edge moves one later. An access that ends with
+  ERROR for the core reset has no effect after the reset. The ``clk``
+  side either never performed it, or performed it before ``rst_n`` fell,
+  and the core reset then cleared the register that it wrote like every
+  other register. (A ``START`` performed in this way can have issued L2
+  reads before the reset.)
 
 ``hresetn`` alone
   Resets the AHB-Lite slave and the ``hclk`` half of the bridge.
@@ -523,6 +532,8 @@ reset.
   loads them. An access that the ``clk`` side has already taken is
   therefore completed there exactly once, with its own address and data,
   and its response is lost. One that it has not taken is never started.
+  A write cut by the fall is completed with the data that the master
+  drove before the fall, or not at all.
 
 After either reset, the bridge returns to idle before it takes a new
 access, so a reset on one side never starts an access on the other, and

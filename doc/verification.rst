@@ -89,7 +89,22 @@ not show a cycle lost in the vertex reads.
        once with the release on time and once one edge late, while the
        idle bus carries another address. An unaligned write and a read
        with the core in reset, taken the same way, must each get their
-       ERROR after one wait state for the release (CL10)
+       ERROR after one wait state for the release (CL10). The same run
+       then runs ``core_pulse`` and ``stopped_hclk``
+   * - ``core_pulse`` (in the ``shared_bus`` run)
+     - Pulses of ``rst_n`` that no ``hclk`` edge sees (low 0.10 to 0.40,
+       0.25 to 1.25 and 0.40 to 2.20 ns after an edge), at ``clk`` periods
+       of 1.111 and 2.5 ns. A STATUS read waiting in REQUEST must end with
+       ERROR at four clock alignments. A read of ID and a write of
+       ``LIST_BASE_LO`` sampled at each of the first seven edges after the
+       pulse must be answered within 400 ``hclk`` cycles, and a write that
+       ends with ERROR must leave the reset value (CL12)
+   * - ``stopped_hclk`` (in the ``shared_bus`` run)
+     - ``hclk`` stopped low with a STATUS read or a ``LIST_BASE_LO``
+       write in ACCESS, WAIT or REQUEST, ``rst_n`` low for 1, 4 or 10
+       ``clk`` cycles, and ``hclk`` started again 2, 50 or 200 cycles
+       later, at both ``clk`` periods. Each access must end with ERROR,
+       and ``LIST_BASE_LO`` must then read zero (CL12)
 
 Assembly asserts that a batch retires only as its last vertex is loaded
 into the output register. That assertion, not the bench's data check, is
@@ -252,12 +267,22 @@ STATUS read waits in REQUEST, captures the bridge flops that decide from the
 core reset (``state``, ``hresp_q``, ``hreadyout_q`` and ``bridge_request``)
 after each, and replays the early fall with every mix of the two captures
 deposited. Each case must end the cut read with ERROR and serve a read of ID
-after the next rise (CL11).
-``make reset-sim-broken`` passes only when seven broken copies of the RTL each
+after the next rise (CL11). A sixth phase writes 0x55555550 over 0xAAAAAAA0 in
+``LIST_BASE_LO`` and lets ``hresetn`` fall 3 ps before or after the edge that
+ends the write's first data-phase cycle (E+1), and again at E+2, with the
+master's ``ahb_hwdata`` driven to zero at the fall. The fall-before case is
+replayed with ``bridge_request`` deposited at its fall-after value, so the
+request escapes the reset while the state does not. ``LIST_BASE_LO`` must then
+read one of the two values (CL13).
+``make reset-sim-broken`` passes only when eight broken copies of the RTL each
 end in ``RESET FAIL``, one of them with the reset of ``axi_arvalid`` removed,
 one with the gates on a synchronizer of their own again, which then
-releases a cycle before the core (design review CL1), and one with the
-bridge's view of ``rst_n`` cleared by ``rst_n`` at once again (CL11). Icarus takes the else branch of an ``if`` whose
+releases a cycle before the core (design review CL1), one with the
+bridge's view of ``rst_n`` cleared by ``rst_n`` at once again (CL11), and one
+whose ACCESS raises a write's request at the edge that captures its data
+(CL13). No phase of the reset simulation pulses ``rst_n`` between two
+``hclk`` edges, so a copy that takes ``rst_n`` straight into the view again is
+caught by ``core_pulse`` in the bench and not by ``make reset-sim-broken``. Icarus takes the else branch of an ``if`` whose
 condition is X, so an X that reaches only a branch condition is not seen. CI
 runs ``make reset-sim``, and ``make signoff`` runs both targets among its own
 checks.

@@ -35,12 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the 40 scan ports, drives scan_out low and leaves scan_in unread; the flow swaps every flop for SDFHx1 and stitches the chains"
 
-# Resets: asserted asynchronously into two-stage reset synchronizers and released synchronously
+# Resets: asserted asynchronously into reset synchronizers and the bridge capture, and released synchronously
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "hresetn on hclk and rst_n on clk assert at once through reset_sync and are released on the second edge of their clock; on clk the five handshake gates take the core's own synchronized reset; the bridge takes rst_n onto hclk through u_ahb.u_core_reset_sync, two flops without a clear, so its hclk half sees the fall as well as the rise on an hclk edge through one register"
+reason = "hresetn on hclk and rst_n on clk assert at once through reset_sync and are released on the second edge of their clock; on clk the five handshake gates take the core's own synchronized reset; on hclk rst_n clears u_ahb.core_capture, three flops released on the third edge, so a pulse of any width reaches the bridge, and u_ahb.u_core_reset_sync, two flops without a clear, takes the capture so that every decision of the hclk half sees the fall as well as the rise on an hclk edge through one register"
 
 [[crossing]]
 scheme = "reset"

@@ -87,7 +87,7 @@ Pins
 Pins                              Edge   Layer  Span
 ================================  =====  =====  ======================================
 ``ret_data[128k +: 128]``         north  M5     above channel *k*, one track apart
-``disp_*``                        north  M5     above pairs 0 and 1
+``disp_*``                        north  M5     above pair 0, west of the M7 corridor
 ``ret_valid``, ``ret_ready``,     north  M5     above pairs 2 and 3
 ``ret_beat``, ``ret_handle``
 ``setup_data``, attributes        east   M6     beside the macro row
@@ -98,6 +98,15 @@ Pins                              Edge   Layer  Span
 ``ahb_*``, clocks, resets,        west   M4     whole edge
 ``scan_*``
 ================================  =====  =====  ======================================
+
+The dispatch pins stay west of the M7 corridor. Placed above pairs 0 and 1,
+as they were up to run R26, they gathered above macro 5 beside the mouth of
+channel 1, which has no M7 in the corridor, and their 130 output buffers were
+legalized into that mouth beside the 128 ``ret_data`` input buffers. R26's
+first global route then left 134 overflows on M3 and M5 there (R23 had
+stopped on 3 at the same place). Above pair 0 they gather over macro 4, and
+their buffers go to the mouth of channel 0, where M7 is free; run R28 routed
+globally with no overflow.
 
 The ``setup_data`` pins follow the read path. Pairs 2 and 3 send their 512
 bits east over the row on M6, and pairs 0 and 1 send theirs down their channels

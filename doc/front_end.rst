@@ -290,8 +290,9 @@ flops that ``rst_n`` clears at once and that release on the third
 ``hclk`` edge after it rises, so every assertion reaches the ``hclk``
 half. The view (``u_ahb.u_core_reset_sync``) is a ``bit_sync`` with its
 reset tied off and the capture on its input, so it asserts as well as
-releases on an ``hclk`` edge, and every decision of the ``hclk`` half
-reads it. ``reset_sync`` and the capture are the only flops with an
+releases on an ``hclk`` edge, and every state decision of the ``hclk``
+half reads it. The request's value at the step to REQUEST is taken from
+the capture itself, which ``rst_n`` clears asynchronously. ``reset_sync`` and the capture are the only flops with an
 asynchronous reset. ``clock_gate`` contains only the kit cell
 ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable.
 

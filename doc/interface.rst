@@ -501,13 +501,13 @@ edge of ``hclk``, and then through a two-stage synchronizer.
   L2, the shader cores and setup must drop their own transfers with
   it. No read issued before the reset is waited for after it. The
   AHB-Lite side counts ``hclk`` edges from the fall (F1 is the first
-  rising edge after it) as follows. An access whose data phase ends at F3
-  or earlier ends OKAY. Every other access, including one whose address
-  phase is sampled while the core is in reset, ends with a two-cycle
-  ERROR response, and no data phase ends at F4. When the synchronizer
-  resolves late, each edge moves one later. An access that ends with
-  ERROR for the core reset has no effect after the reset. The ``clk``
-  side either never performed it, or performed it before ``rst_n`` fell,
+  rising edge after it) as follows. A word access whose data phase ends
+  at F3 or earlier ends OKAY. Every other word access, including one whose
+  address phase is sampled while the core is in reset, ends with a
+  two-cycle ERROR response, and no word access's data phase ends at F4.
+  When the synchronizer resolves late, each edge moves one later. An
+  access that ends with ERROR for the core reset has no effect after the
+  reset. The ``clk`` side either never performed it, or performed it before ``rst_n`` fell,
   and the core reset then cleared the register that it wrote like every
   other register. (A ``START`` performed in this way can have issued L2
   reads before the reset.)

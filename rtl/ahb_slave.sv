@@ -85,8 +85,9 @@ module ahb_slave (
     end
   end
 
-  // Take the capture through a synchronizer that both asserts and releases on hclk edges, so that
-  // every decision below reads one register's view of the core reset, however rst_n falls against hclk
+  // Take the capture through a synchronizer that both asserts and releases on hclk edges. Every
+  // state decision below reads this view of the core reset, however rst_n falls against hclk; the
+  // request's value at the step to REQUEST is taken from the capture itself, which rst_n clears at once
   logic core_rst_n;
 
   bit_sync u_core_reset_sync (

@@ -40,7 +40,7 @@ reason = "the RTL declares the 40 scan ports, drives scan_out low and leaves sca
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "hresetn on hclk and rst_n on clk assert at once through reset_sync and are released on the second edge of their clock; on clk the five handshake gates take the core's own synchronized reset; on hclk rst_n clears u_ahb.core_capture, three flops released on the third edge, so a pulse of any width reaches the bridge, and u_ahb.u_core_reset_sync, two flops without a clear, takes the capture so that every decision of the hclk half sees the fall as well as the rise on an hclk edge through one register"
+reason = "hresetn on hclk and rst_n on clk assert at once through reset_sync and are released on the second edge of their clock; on clk the five handshake gates take the core's own synchronized reset; on hclk rst_n clears u_ahb.core_capture, three flops released on the third edge, so a pulse of any width reaches the bridge, and u_ahb.u_core_reset_sync, two flops without a clear, takes the capture so that every state decision of the hclk half sees the fall as well as the rise on an hclk edge through that view; at the step to REQUEST u_ahb.bridge_request takes core_capture[2] itself, an asynchronous sample outside a synchronizer, which is safe because the state steps to REQUEST whatever it samples, the view falls within the next edges and its ERROR lowers the request, and the clk half, reset by the same fall, arms only once it has seen the request low"
 
 [[crossing]]
 scheme = "reset"

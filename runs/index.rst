@@ -245,6 +245,51 @@ RTL timing changes that decided nothing on its own.
      - 0
      - 0 (router); sign-off routing and DRC pass
      - 6,987
+   * - `R26 <r26_bridge_capture.html>`__
+     - 241bd40, clean ``make signoff``
+     - global route (stopped in its repair)
+     - +39.6 (placed), +42.5 (tree), -6.5 (global route, before repair)
+     - -
+     - -, +1.9, -
+     - 134 (first pass)
+     -
+     -
+   * - `R27 <r26_bridge_capture.html>`__
+     - 241bd40, R26's placement with the tree stage of 712d9a6
+     - global route (stopped in its repair)
+     - +43.6 (tree), -82.0 (global route, before repair)
+     - -
+     - +1.9, -
+     - 140 (first pass)
+     -
+     -
+   * - `R29 <r26_bridge_capture.html>`__
+     - 241bd40, trial branch with the dispatch pins west of the macro row
+     - clock tree (stopped on the tree check)
+     - +53.0 (placed), +59.3 (tree)
+     - -
+     - -, -0.2
+     - -
+     -
+     -
+   * - `R28 <r26_bridge_capture.html>`__
+     - 241bd40, ``make signoff`` of c723e2c on R26's synthesis
+     - GDS and whole sign-off (verdict counted as PASS, its figures not read)
+     - +37.9 (placed), +61.8 (tree), +38.3 (global route), +5.8 (routed), +23.4 (after ECO)
+     - -
+     - -4.1, -6.0, +10.2, -0.1, +10.1
+     - 0
+     - 0 (router)
+     -
+   * - `R30 <r26_bridge_capture.html>`__
+     - 241bd40 (comment reworded), clean ``make signoff`` of 2693db0
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - +37.9 (placed), +61.8 (tree), +38.3 (global route), +5.8 (routed), +23.4 (after ECO), +23.4 (sign-off)
+     - 0, 0, 0, 0, 0, 0
+     - -4.1, -6.0, +10.2, -0.1, +10.1, +10.1
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 6,988
 
 Hold before the clock tree is reported with ideal clocks and no hold repair,
 which the clock tree stage makes.

@@ -195,3 +195,40 @@ flow and RTL with the guard bands and layer RC table remade from R24, with
 Clocks failed on 10 of 2,266 port registers beyond the window at SS (worst
 ``u_assembly.items[54]`` at +56.7 ps). Setup was +20.8 ps and hold +10.0 ps.
 The head keeps R24's tables.
+
+Run R30
+-------
+
+The whole command ran on R30's layout (``runs/r26_bridge_capture.rst``), the
+flow and RTL of commit 2693db0, with ``--record``, and wrote R30's figures
+to ``runs/signoff.csv``::
+
+    SIGNOFF PASS helicon_grf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============  ======  ===================================================================
+Check         Items   Result in R30
+============  ======  ===================================================================
+slack         42/42   pass: setup +23.4 ps at SS (``u_dispatch.read_group[0]`` into
+                      ``entry_data[0][118]``), hold +10.1 ps at FF (a tag valid bit into
+                      a tag entry's scan pin), output setup +57.5 ps
+clocks        16/16   pass: 0 of 2,263 port registers beyond the 55.55 ps window at SS,
+                      worst ``u_tag.g_bank[6].u_bank.valid[6]`` at +40.4 ps; TT +38.9 ps
+                      and FF +38.3 ps; clock-pin slew 37.1 ps at TT
+electrical    13/13   pass, 0 pins over, worst slew 287.5 ps at SS
+routing       6/6     pass, 610,560 um of wire, 695,302 vias, 0 violations
+drc           3/3     pass, 66 windows drawn
+lvs           7/7     pass, with the SRAMs as black boxes by their LEF pins
+crossings     8/8     pass, ``u_ahb.bridge_request`` and ``u_regs.bridge_acknowledge``
+                      as synchronizer crossings, ``rst_n`` under the reset entry
+power, ir     4/4,    pass, 69.7 mW; 1.93% on VDD and 1.53% on VSS
+              2/2
+bench         16/16   pass, with ``test=shared_bus,core_pulse,stopped_hclk``
+coverage      3/3     pass, 98.9% of lines and 98.7% of branches
+mutants       2/2     pass, 29 of 30 and 19 of 20, survivors 32 and 97
+gatesim       24/24   pass on the synthesized and the final netlist, the twelfth run
+                      (``shared_bus,core_pulse,stopped_hclk``) included
+size          2/2     pass, 51,401 cells at synthesis, 60,140 placed
+============  ======  ===================================================================
+
+Every check that applies passed, so R30 is signed off. The pending list held
+only the project's own correlation row.

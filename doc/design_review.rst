@@ -314,7 +314,7 @@ Cases from closure
 Reading runs R07 to R12 against the requirements gave the cases below, and
 later runs added CL7 (R16), CL8 (R20 to R24) and CL9 (R22). CL10 to CL13
 are faults of the register bridge's resets, CL10 and CL11 found after R22
-and CL12 and CL13 after R24. Each changes
+and CL12 and CL13 after R24 (laid out in R30). Each changes
 the design, the flow or a check, and each names the check or run that covers
 it.
 
@@ -507,7 +507,8 @@ it.
        request rises that the view then ends with ERROR. ``CORE_SETTLE``
        is 1, which keeps the first OKAY at the seventh edge after the rise.
      - The bench tests of short ``rst_n`` pulses and of ``hclk`` stopped
-       during a pulse (see Verification)
+       during a pulse (see Verification), on the RTL and, in run R30's
+       sign-off, on the synthesized and final netlists
    * - CL13
      - ``fabric_rst_n`` is a synchronous reset of every ``hclk`` register
        of the slave, and ACCESS raised the request at the edge at which it
@@ -519,7 +520,8 @@ it.
      - A write raises its request one edge after its data is captured, so
        a request that escapes the fall carries data from before it.
      - The reset simulation's phase for the split at a fall of
-       ``hresetn`` (see Verification)
+       ``hresetn`` (see Verification), passed again in run R30's ``make
+       signoff``
 
 Findings of the model checker
 -----------------------------

@@ -105,8 +105,8 @@ channel 1, which has no M7 in the corridor, and their 130 output buffers were
 legalized into that mouth beside the 128 ``ret_data`` input buffers. R26's
 first global route then left 134 overflows on M3 and M5 there (R23 had
 stopped on 3 at the same place). Above pair 0 they gather over macro 4, and
-their buffers go to the mouth of channel 0, where M7 is free; run R28 routed
-globally with no overflow.
+their buffers go to the mouth of channel 0, where M7 is free; runs R28 and
+R30 routed globally with no overflow.
 
 The ``setup_data`` pins follow the read path. Pairs 2 and 3 send their 512
 bits east over the row on M6, and pairs 0 and 1 send theirs down their channels

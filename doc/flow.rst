@@ -623,6 +623,11 @@ Targets), and the script passes only when none lies beyond. The pairs go to
      - 16.2
      - 76.5
      - 76
+   * - R30, table fitted on R22
+     - -7.4
+     - 14.3
+     - 48.1
+     - 22
 
 Run R14's report (``runs/tables/r14_gr_correlation.txt``) read 11.0 ps
 more slack at global route than extraction on average, with 897 of the
@@ -691,8 +696,10 @@ on a net's extent in gcells, so the target stays in ``signoff/pending``.
 With the table fitted on R18, R20 and R22 came closest (R22: mean +0.7 ps,
 sigma 12.2 ps, 21 beyond 30 ps, ``runs/tables/r22_gr_correlation.txt``).
 R24, with the table fitted on R22 and the mended bridge RTL, read -6.8 ps,
-16.2 ps and 76 beyond (``runs/tables/r24_gr_correlation.txt``). Its misses
-were not sorted by class.
+16.2 ps and 76 beyond (``runs/tables/r24_gr_correlation.txt``), and R30,
+with the same table, the bridge's second reset mend and the dispatch pins
+moved, -7.4 ps, 14.3 ps and 22 beyond (``runs/tables/r30_gr_correlation.txt``).
+The misses of neither were sorted by class.
 
 Clock tree
 ----------
@@ -756,6 +763,9 @@ buffer is taken off a chain whose latest register is more than 40 ps after
 the mean, in up to three rounds. In run R26, which had no such trim, a
 chain of two buffers with 11 of fetch's ``beat_data`` registers on it put
 them 59.7 ps after the mean at the end of the stage, past the port window.
+In run R30 the trim cut 10 chains to one buffer, and the latest port
+register ended 48.7 ps after the mean at the tree stage and 40.4 ps after it
+at sign-off.
 The hold repair that follows covers the margin that the delayed input
 paths lose. In run R18 dispatch's ``held``
 registers stood next to the clock port, the earliest on the tree, and the

@@ -13,7 +13,7 @@ Every figure below that is measured on a layout names the run that made it.
 figures from the final database and its extraction into
 ``build/flow/reports/integration_figures.txt``, so you can take them again
 from the run whose views you use. The script stops with an error on any
-figure that it cannot find. The figures below are from run R24, which
+figure that it cannot find. The figures below are from run R30, which
 passed sign-off. The few older figures that remain are marked with the run
 that made them.
 
@@ -23,11 +23,11 @@ Pins and edges
 Each interface has its pins on one edge, chosen from the data flow. The
 shader ports face the shader cluster on the north, and the vertex stream
 leaves east to setup, which is placed next to the block. The table gives the
-pins of run R24's final database. A span runs from the first pin centre to
+pins of run R30's final database. A span runs from the first pin centre to
 the last, measured from the die's west edge on the north and south edges and
 from its south edge on the east and west edges.
 
-.. list-table:: Pins of run R24
+.. list-table:: Pins of run R30
    :header-rows: 1
 
    * - Interface
@@ -47,7 +47,7 @@ from its south edge on the east and west edges.
      - 133
      - north
      - M5
-     - 99.23 to 111.90
+     - 55.84 to 68.51
    * - setup, beside the logic
      - ``setup_``
      - 518
@@ -180,7 +180,7 @@ pin of each of its registers, taken midway between the early and late
 arrival, in ``func`` with the extracted wires of the final database. The
 SRAM clock pins and the clock gates are not counted.
 
-.. list-table:: Insertion delay of run R24 (ps)
+.. list-table:: Insertion delay of run R30 (ps)
    :header-rows: 1
 
    * - Clock
@@ -193,43 +193,43 @@ SRAM clock pins and the clock gates are not counted.
    * - ``clk``
      - slow
      - 10,524
-     - 408.6
-     - 376.5
-     - 474.1
-     - 97.6
+     - 398.8
+     - 349.1
+     - 439.5
+     - 90.4
    * - ``clk``
      - fast
      - 10,524
-     - 252.1
-     - 228.8
-     - 294.5
-     - 65.7
+     - 246.0
+     - 215.7
+     - 284.3
+     - 68.6
    * - ``hclk``
      - slow
-     - 96
-     - 136.8
-     - 134.4
-     - 138.6
-     - 4.3
+     - 99
+     - 165.2
+     - 160.9
+     - 168.9
+     - 8.0
    * - ``hclk``
      - fast
-     - 96
-     - 73.5
-     - 71.2
-     - 75.3
-     - 4.1
+     - 99
+     - 92.2
+     - 88.8
+     - 94.9
+     - 6.2
 
 To balance the block at chip level, treat each clock pin as one sink with
 the mean insertion delay of its corner. Your registers that talk to the
 block should be clocked at the arrival at the block's pin plus that mean,
 because the port budgets count from the same mean. The spread is the
-block's own skew and is already in its timing. In run R24 the latest
-``clk`` port register at the slow corner is ``u_vertex_store.address[5]``,
-at 454.1 ps against the mean of 408.6 ps. All 2,269 ``clk`` port registers
+block's own skew and is already in its timing. In run R30 the latest
+``clk`` port register at the slow corner is ``u_tag.g_bank[6].u_bank.valid[6]``,
+at 439.2 ps against the mean of 398.8 ps. All 2,263 ``clk`` port registers
 lie within the sign-off clock check's 55.55 ps window at every corner, and
-the worst is 45.5 ps, 34.1 ps and 29.1 ps after the mean at the slow, typical
-and fast corners. Run R24's mean at the typical corner was 308.0 ps for
-``clk`` and 95.9 ps for ``hclk``.
+the worst is 40.4 ps, 38.9 ps and 38.3 ps after the mean at the slow, typical
+and fast corners. Run R30's mean at the typical corner was 300.4 ps for
+``clk`` and 117.8 ps for ``hclk``.
 
 Resets
 ------
@@ -305,10 +305,10 @@ ports have 30% of their clock's period in ``func``. Clock gates are
 transparent while ``scan_en`` is 1.
 
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` is
-common to all of them. The table gives the chains of run R24's final
+common to all of them. The table gives the chains of run R30's final
 database, traced through the scan inputs of the flops.
 
-.. list-table:: Scan chains of run R24
+.. list-table:: Scan chains of run R30
    :header-rows: 1
 
    * - Chains
@@ -326,7 +326,7 @@ database, traced through the scan inputs of the flops.
 
 Every one of the 10,616 scan flops is on exactly one chain. The scan flops
 have only an inverting output and the chains hold no other inverter, so a
-chain of odd length inverts. In run R24 the chains of 269 flops invert and
+chain of odd length inverts. In run R30 the chains of 269 flops invert and
 the others do not.
 
 M7 corridor
@@ -341,7 +341,7 @@ than one third of the die, so that the tracks clear of those stacks still
 number one third of all M7 tracks. A track counts as free when a wire on it
 would keep the M7 spacing to every supply shape on M7.
 
-.. list-table:: M7 corridor of run R24
+.. list-table:: M7 corridor of run R30
    :header-rows: 1
 
    * - Quantity
@@ -374,7 +374,7 @@ rails and M8 and M9 straps, and the macros are strapped to M8 through a
 grid of their own. You connect to the block on its M9 straps, which are its
 supply pins.
 
-.. list-table:: Supply pins of run R24
+.. list-table:: Supply pins of run R30
    :header-rows: 1
 
    * - Pin
@@ -397,7 +397,7 @@ The block's static IR drop is analysed with each rail fed at 15 points on
 its M9 straps, which stand for the chip's bumps. The points lie on a 40 um
 grid of five columns and three rows centred on the die, and each one is
 placed on the rail's strap nearest the grid point. Every point lies on a pin
-shape of its own rail in run R24's final database.
+shape of its own rail in run R30's final database.
 
 .. list-table:: Feed points of the IR analysis (um)
    :header-rows: 1
@@ -424,7 +424,7 @@ of the testbench's workload, from the feed points to the cell pins. Each
 ``fakeram_256x128`` is counted at 3 mW and the ``fakeram7_256x32`` at
 1 mW. The 3% is the block's share of the chip's total.
 
-.. list-table:: Power and IR drop of run R24
+.. list-table:: Power and IR drop of run R30
    :header-rows: 1
 
    * - Quantity
@@ -432,13 +432,13 @@ of the testbench's workload, from the feed points to the cell pins. Each
      - Value
    * - Power on the workload run
      -
-     - 69.57 mW
+     - 69.67 mW
    * - Static IR drop on ``VDD``
      - 3%
-     - 1.94% (13.6 mV)
+     - 1.93% (13.5 mV)
    * - Static IR drop on ``VSS``
      - 3%
-     - 1.56% (10.9 mV)
+     - 1.53% (10.7 mV)
 
 The power counts the SRAMs at the power given above and leaves out
 glitches.
@@ -486,7 +486,7 @@ take all of the views from one run.
 In the LEF abstract, M7 is obstructed over the whole die except in the
 corridor. Inside the corridor the only M7 obstructions are the landing pads
 of the power grid's via stacks, each extended by the M7 spacing along its
-track. This blocks fewer tracks than the count above. In run R24's abstract
+track. This blocks fewer tracks than the count above. In run R30's abstract
 1,120 tracks were free over the full height, against 1,104 for one third of
 the die's M7 tracks. The block's
 own routing obstruction over the corridor is not in the abstract. M1 to M6
@@ -506,10 +506,10 @@ again on the flat block at seven port loads from 0 to 92 fF, because the
 model's own tables leave the route from the port's driving cell out of the
 load's delay. ``make liberty-check`` times
 every port of the flat block and of each view alone and requires agreement
-within 1% or 0.5 ps. On run R24 both views passed. Each agreed on all
+within 1% or 0.5 ps. On run R30 both views passed. Each agreed on all
 5,544 figures of its 2,030 ports, and the worst clock-to-output difference
-was -0.23 ps at ``disp_data[41]`` in the slow view and -0.19 ps at
-``disp_data[54]`` in the fast view.
+was -0.19 ps at ``setup_data[793]`` in the slow view and -0.13 ps at
+``setup_data[316]`` in the fast view.
 The setup figures of ``rst_n`` and ``hresetn`` are not compared: the block
 bounds them with a maximum delay that ignores clock latency, which a Liberty
 arc cannot carry, so the view is optimistic there by about the clock's

@@ -132,8 +132,8 @@ The sign-off command draws mutants from the RTL as Yosys reads it and
 requires the bench to catch 26 of 30 drawn over all modules and 14 of 20
 drawn in control logic. On the current RTL the bench catches 29 of 30
 over all modules and 19 of 20 in control logic (the whole sign-off run on
-R18). Both survivors of that draw are shown below to be invisible at the
-ports by a proof. In earlier draws two further mutants were proved
+R30). Both survivors of that draw, 32 and 97, are shown below to be
+invisible at the ports by a proof. In earlier draws two further mutants were proved
 equivalent, and one was set aside without proof by the check's rule for
 RAM pins and scan mode.
 
@@ -203,8 +203,9 @@ reads batch 0's row 1 while batch 8's row 1 is still in the write buffer.
 ``make formal-pending`` passes only with these four outcomes. It is not
 part of CI.
 
-The second ties bit 2 of fetch's push count to 0 in the index queue's
-compare with 1, which marks lane 0 of an index beat as the end of its draw.
+The second, survivor 32 of the current draw, ties bit 2 of fetch's push
+count to 0 in the index queue's compare with 1, which marks lane 0 of an
+index beat as the end of its draw.
 The two compares differ only for a count of 5. ``make formal`` proves by
 k-induction (SymbiYosys with Yices, depth 4) that fetch's push count never
 exceeds 4, nor does the count held in any read descriptor or in the beat
